@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it. A second set of cases was found later by reading the plan, and the change from
+parking to a pipeline hold was reviewed in the same way. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. Run names are those of the testbench
+(``+test=NAME``), described in :doc:`verification`.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the output held for five cycles, parked packets are read back and a later packet that
+       finds nothing parked overtakes them. If drains count as parked, three packets park each
+       other every eight cycles and nothing is admitted.
+     - Serious
+     - Parking is removed. A finished pass that meets a full output buffer holds the whole
+       pipeline, so packets leave in the order in which they finish and nothing is drained.
+     - ``backpressure`` (five-cycle stall with three packets finishing around it, order and
+       full-rate resumption)
+   * - R2
+     - With one output register, one cycle of ``out_ready`` low parks the pass at EXIT and the six
+       behind it, and ``out_ready`` reached the stack macros' write enables.
+     - Serious
+     - Two-entry output buffer. The hold is a register computed from registered state, so
+       ``out_ready`` reaches only the output buffer's enables and the hold register.
+     - ``backpressure`` (random ``out_ready`` at 90%, output rate measured and bounded); the
+       timing report of the ``out_ready`` paths
+   * - R3
+     - With ``rst`` high the node cannot tell a reset core from a busy one. A ``ring_rst`` pulse
+       during a command lets the core run cleared command bits, or a stale acknowledge completes
+       a new command.
+     - Serious
+     - Each domain's reset state crosses through ``lamoni_sync``. The core copies the command at
+       the synchronized request's rise and drops it if the request falls first. A sequence bit
+       rides with request and acknowledge, and the node raises a request only while the
+       acknowledge is low. The ring carries one outstanding command.
+     - ``core_reset`` and ``ring_reset`` (each reset alone, in mid-traffic and mid-command, and
+       an access in the first cycle after it)
+   * - R4
+     - One port at its limit blocks the single input for all 32 ports. Counting only chained
+       packets lets two descriptors past a limit of 1.
+     - Serious
+     - Every admitted packet counts from admission until it enters the output buffer. A
+       descriptor at or over its limit leaves at once, dropped with cause ``port_limit``.
+     - ``port_limits``
+   * - R5
+     - A layer longer than ``LAYER_BYTES`` or a budget above 128 loses stack bytes unmarked.
+     - Minor
+     - Parity errors, bad lengths and offsets are dropped with their causes, and the stack check
+       uses the smaller of the budget and 128.
+     - ``bad_entries``
+   * - R6
+     - With one bank full every cycle must write to the other, so the head is never read.
+     - Minor
+     - A head that was read always wins ADMIT, and a head is left unread only when the opposite
+       bank is full.
+     - ``buffer`` (one bank filled)
+   * - R7
+     - The fix-up register is overwritten before SHIFT2 merges the layer.
+     - Minor
+     - SHIFT1 carries the layer.
+     - ``workload`` and ``chains`` (back-to-back multi-layer traffic)
+   * - R8
+     - A late free of the old slot could leave a TEMPLATE write with no slot.
+     - Minor
+     - The old slot is freed at ADMIT. Credits cover every pass in flight that may continue.
+     - ``buffer`` (buffer held full with recirculating traffic)
+   * - R9
+     - Wire stages on the 1,152-bit paths do not fit the scan budget.
+     - Minor
+     - No wire stage on those paths. Flip-flops are counted per clock at every synthesis.
+     - Synthesis report in the runs table; scan chain report
+   * - R10
+     - A stage on the write side only moves the stack write onto another head's read.
+     - Minor
+     - Any stage between the control and stack accesses moves both.
+     - Assertion in ``lamoni_recirc_buf``: no macro is asked for a read and a write in one cycle,
+       checked in every run
+   * - R11
+     - The middle band left no room for logic, and the input logic covered stack pins.
+     - Minor
+     - Middle band holds macros and channels only, logic in the north band, byte columns east
+       of the input logic.
+     - Floorplan check in CI; layout picture of the placed design
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With parking, one cycle of ``out_ready`` low parks the pass at EXIT and the eight behind
+       it to keep order, so a stall one cycle in 18 halves the output rate.
+     - Serious
+     - Pipeline hold in place of parking (R1). A one-cycle stall costs one pass slot.
+     - ``backpressure`` (one-cycle stall costs at most one slot)
+   * - S2
+     - Rejected descriptors added to the port count, which then settled above the limit and
+       locked the port out.
+     - Serious
+     - Only admitted packets are counted. A counted bit travels with the pass, and the count is
+       released once, when a counted packet enters the output buffer.
+     - ``port_limits`` (limit 4 at one descriptor per cycle)
+   * - S3
+     - ``in_ready`` comes from a register, so a transfer completes at the edge where ``rst`` is
+       first sampled, into logic that is reset at that edge.
+     - Serious
+     - ``in_ready`` is cleared by ``rst`` itself, and the logic behind it is reset by a copy of
+       ``rst`` registered once. That transfer is discarded as a packet in flight.
+     - ``core_reset`` (reset in mid-handshake, access in the first cycle after reset)
+   * - S4
+     - A ring read acknowledged just before a core reset returns cleared data as done, and a
+       short core reset is never seen by the node.
+     - Serious
+     - The core's reset flag is stretched to 32 core cycles. The node checks the acknowledge and
+       the reset flag one ring cycle after it copies the data, and reports done = 0 otherwise.
+     - ``core_reset`` (ring read overlapping a core reset)

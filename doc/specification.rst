@@ -1,0 +1,216 @@
+Specification
+=============
+
+lamoni_encap pushes one encapsulation layer per pass onto a packet's header stack, at one pass per
+core clock. A packet enters as a 128-bit descriptor from the parser, takes one pass for each layer
+of its tunnel chain, waits between passes in the recirculation buffer, and leaves for the deparser
+as 1,024 stack bits and 128 descriptor bits. The switch holds four copies, one per packet
+pipeline. The ports, formats and registers are given in :doc:`interface`. This page describes how
+the block does it, and derives its sizes, clocks and floorplan.
+
+Pipeline
+--------
+
+Every pass takes the same eight stages, one per core cycle. Cycle 0 is the cycle that ends at the
+edge at which the descriptor is taken. An SRAM access issued in a cycle is sampled at the edge that
+ends it, and its data is used in the next cycle.
+
+=====  ========  ==================================================================================
+Cycle  Stage     Work
+=====  ========  ==================================================================================
+0      IN        Descriptor into the skid buffer. The arbiter may read a recirculating head's
+                 control word instead, for admission in the next cycle
+1      ADMIT     Choose the read head, a ring command or a new descriptor. Port count check and
+                 update. Chain address to the chain SRAMs
+2      CHAIN     Eight-way bank mux and parity check. Template pointer to the template SRAMs
+3      TEMPLATE  Pair mux and field selection. Entry, stack, MTU and pass-limit checks. New slot
+                 taken and control word written for a pass that continues
+4      FIXUP     Length fields and checksum put into the layer. Stack read issued for a
+                 recirculating pass
+5      SHIFT1    Stack from the stack macros, bank mux, shift by ``L mod 8`` bytes. Layer carried
+6      SHIFT2    Shift by the rest and merge the layer
+7      EXIT      Continuing pass: stack written to its new slot and slot queued for
+                 recirculation. Finished pass: into the output buffer, port count released,
+                 counters updated
+=====  ========  ==================================================================================
+
+A single-layer packet is in the output buffer at the edge that ends cycle 7, so ``out_valid`` rises
+8 cycles after the input handshake. The bound is 12 cycles. The spare cycles are kept for narrow
+control paths and are not spent.
+
+Pipeline hold
+^^^^^^^^^^^^^
+
+The output buffer holds two packets. When it held two packets at the start of a cycle and the pass
+at EXIT has finished, the whole pipeline holds for that cycle: no stage register, queue, counter or
+table changes state, and no new descriptor or ring command is admitted. The skid buffer still
+takes descriptors while it has room, and the output buffer still delivers. The hold is computed
+from registered state only, as a register, so ``out_ready`` reaches only the output buffer's
+enables and the hold register beside it.
+
+During a hold every SRAM repeats the read that it did in the last cycle that advanced, and does
+no write. A write that was due in the held cycle is done when the pipeline advances, because the
+stage registers still present it. A read result is therefore still at the SRAM's output when the
+next stage takes it. Each SRAM wrapper keeps the address and enable of its last read for this.
+
+A one-cycle stall of the deparser costs one pass slot. A long stall holds the whole unit, and the
+parser and the ring see back-pressure: ring commands wait, and a command not carried out within
+256 ring cycles is answered with done = 0.
+
+Admission
+^^^^^^^^^
+
+In each cycle the arbiter decides which recirculating head, if any, to read. A head that was read
+always wins ADMIT in the next cycle, which keeps every waiting packet within one loop of the
+buffer. When no head was read, a pending ring command is admitted, and otherwise the descriptor at
+the head of the skid buffer. A pending ring command makes the arbiter leave the next head unread,
+so the command is admitted within two cycles even under full recirculation.
+
+A new descriptor is admitted only while a buffer credit is free. Each pass in flight that may
+continue holds one credit from admission to EXIT, and a queued packet holds the credit of its
+slot. There are 128 credits, one per slot, so a pass that continues always finds a slot at
+TEMPLATE. A descriptor rejected by its port limit needs no credit.
+
+The port count check and update happen in ADMIT in one cycle. The count is read from a 32-way
+mux, compared with the limit, and written back, net of any release in the same cycle.
+
+Recirculation buffer
+^^^^^^^^^^^^^^^^^^^^
+
+The buffer has two banks of 64 slots. Each bank has one control macro (descriptor and pass state)
+and four stack macros (bytes 0-31, 32-63, 64-95 and 96-127). All macros are single-port.
+
+The control macro of a bank is accessed in cycle t and the same bank's stack macros in cycle t + 4,
+for reads and writes alike. A head's control word is read in cycle 0 of its pass, and its stack in
+cycle 4. A continuing pass writes its control word in cycle 3 and its stack in cycle 7. The write
+in a cycle goes to the bank that is not read in that cycle, and the same rule then holds four
+cycles later for the stack macros. When no head is read, the write goes to the bank with more free
+slots (bank 0 on a tie). When the bank opposite the head has no free slot in a cycle that may write,
+the head is not read in that cycle and the write goes to the head's bank.
+
+A recirculating pass frees its old slot at ADMIT. This is safe because the next control write to
+that slot comes at cycle 1 or later and the next stack write at cycle 5 or later, both after the
+pass's own reads. Free slots are kept as one bit map per bank. Slots waiting for recirculation are
+kept in one first-in first-out queue of slot numbers, so heads are read in the order in which they
+were written.
+
+A finished pass takes no slot and writes nothing to the buffer.
+
+Checks and marks
+^^^^^^^^^^^^^^^^
+
+The parity check is made in CHAIN, the entry, stack, MTU and pass-limit checks in TEMPLATE. The
+first failing check in the order of :doc:`interface` gives the drop cause. A marked pass pushes no
+layer (the shifters see a length of 0) and finishes. The drop and fragment counters are updated at
+EXIT.
+
+Ring commands in the core
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A ring command travels the pipeline in its pass slot. It writes or reads each table in that
+table's own stage: port limits and counts in ADMIT, the chain table in ADMIT (data in CHAIN), the
+template table in CHAIN (data in TEMPLATE), MTU, stack budget and pass limit in TEMPLATE, and the
+counters in EXIT. A write to the template table writes one macro of a pair, so no table is ever
+read and written back. The command is acknowledged after EXIT.
+
+Sizes
+-----
+
+``LAYER_BYTES`` sets the width of the layer datapath (the template, fix-up and SHIFT1 registers and
+the merge). It is chosen between 40 and 64 so that the placed instance count comes nearest 50,000.
+The current value and the counts behind it are in the runs table.
+
+The flip-flops come mainly from five wide registers: TEMPLATE and FIXUP (the layer, 8 x
+``LAYER_BYTES`` bits each), SHIFT1 (1,024 stack bits and the layer), SHIFT2 (1,024) and the
+two-entry output buffer (2 x 1,152). With ``LAYER_BYTES`` at 64 these are about 5,900 flip-flops,
+and control, admission, the queues and the ring add about 4,000. Scan allows 24 chains of 500, so
+12,000 places. Chains do not mix clocks: one chain takes the ring clock's flip-flops (under 500)
+and 23 take the core's. No 1,152-bit register stage can be added without removing another.
+
+Clocks
+------
+
+===========  ===========  =========================================================
+Clock        Period       Contents
+===========  ===========  =========================================================
+clk          1.0 ns       Everything except the ring node
+ring_clk     10 ns        Ring node and the ring side of the crossing
+===========  ===========  =========================================================
+
+In scan shift both clocks run at 10 ns with ``scan_en`` high.
+
+The core tree starts at the west ``clk`` pin. The SRAM clock pins are joined to the register tree
+after it is built, and their offset from the flip-flops is set from the timing report. The planned
+figures are 300 ps of insertion delay at the slow corner and 40 ps of skew at the flip-flops.
+
+The wide registers are clock-gated per stage with ``lamoni_clock_gate`` (an ICG cell of the
+approved view), enabled when their stage holds a pass and the pipeline advances. ``scan_en`` is
+the gates' test enable.
+
+Clock-domain crossing
+^^^^^^^^^^^^^^^^^^^^^
+
+Ring commands cross as a four-phase request and acknowledge through ``lamoni_sync`` (two
+flip-flops). A sequence bit travels with the request and comes back with the acknowledge. The
+node raises a request only while the synchronized acknowledge is low, and holds the command stable
+while the request is high. The core copies the command when its synchronized request rises, drops
+it if the request falls before it is admitted, and acknowledges after the command's EXIT, holding
+the read data stable while the acknowledge is high. After it sees the acknowledge the node copies
+the read data and waits one more ring cycle. It reports done only if the acknowledge is still high
+and no core reset was seen.
+
+Each domain's reset state crosses into the other through ``lamoni_sync``. The core's flag is
+stretched to 32 core cycles, so that the ring side sees even a one-cycle core reset. The crossing
+bounds are set to one core period (1.0 ns) with ``set_max_delay -ignore_clock_latency``. The
+command and read data are qualified by the synchronized handshakes and are held stable for at
+least two cycles of the receiving clock before they are used.
+
+Resets
+^^^^^^
+
+Both resets are synchronous and active high. ``rst`` is registered once, and the core logic is
+reset by the registered copy. ``in_ready`` and ``out_valid`` are cleared by ``rst`` itself. So no
+transfer is accepted by logic that is already in reset, and the outputs fall one edge before the
+logic behind them is cleared (see :doc:`interface`, Resets).
+
+Power
+-----
+
+The block has one supply. Straps on M8 and M9 carry power only, and signals stay on M1 to M7. The
+block's supply pins are on M9. Static IR drop must stay within 3% of the supply on each rail, with
+each SRAM counted at 2.5 mW.
+
+Cell list
+---------
+
+The yield-approved view is built from the installed ASAP7 Liberty files by a project script. It
+removes every SLVT flip-flop, latch and clock gate and, for each threshold flavour, the weakest
+drive of each family that has a stronger one. A family is the cell name without its drive suffix
+(``x`` followed by the drive, with ``p`` as the decimal point, and an optional letter after it):
+BUFx2, INVxp33, DFFHQNx1, SDFHx1 and ICGx1 are each the weakest of their family. Every flow step
+reads this view, including hold, tie, clock tree and ECO cells. A second script checks every
+netlist for removed cells and reports the SLVT share of instances, which must stay at or below
+32%.
+
+Floorplan
+---------
+
+Every wide interface sits on the north edge, in the parser's and deparser's order from west to
+east: the input descriptor and its handshake, stack bytes 0 to 127, the output descriptor and the
+output handshake. Ring, scan, reset and clock pins are on the west edge beside the north band.
+
+The core is split into three bands. The south band holds the eight stack macros, bank 0 and bank 1
+of each 32-byte group facing each other so that their bank mux sits between their pins. The middle
+band holds the two control macros, the eight chain macros in two pairs of two and the four template
+macros in two pairs. The north band holds all logic, with fix-up, shifter and output buffer in byte
+columns under their pins, byte 0 west and byte 127 east, and the input, admission and ring logic
+under the input descriptor pins at the west end.
+
+Macros keep orientation N or FN and face their pins (all on the left edge, M4) into shared
+channels of at least 15 um. Gaps between back-to-back macros are blocked for placement. Macros
+block M1 to M4, so the stack buses cross them on M5 to M7.
+
+The core size follows from 48% utilization of the macro area (32,350 um2: 8 x 702, 4 x 2,793 and
+10 x 1,556 um2) and the synthesized cell area, with an aspect ratio of about 1.6 and the long side
+north. The derivation from the current netlist is printed by the floorplan stage and recorded in
+the runs table.

@@ -1,0 +1,35 @@
+include = "signoff/lamoni_encap.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/lamoni_encap.v"
+odb = "build/pnr/final.odb"
+gds = "build/pnr/final.gds"
+
+# fakeram7_64x256 ships only an empty stub, and the kit's other models OR writes into the array
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lamoni_encap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lamoni_encap_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
