@@ -108,7 +108,8 @@ Cause  Name          Condition, checked in this order
 
 A pass that drops the packet or marks it fragment-needed pushes no layer and ends the chain. The
 stack then leaves as it was after the previous pass. When the MTU check fails and the profile's
-drop bit is clear, the packet leaves with ``frag_needed`` set and ``drop`` clear.
+drop bit is clear, the packet leaves with ``frag_needed`` set, ``drop`` clear and cause 0, and the
+pass-limit check is not made. ``frag_needed`` and ``drop`` are never both set.
 
 Chain table
 -----------
@@ -180,7 +181,8 @@ Port limits
 -----------
 
 Each of the 32 ingress ports has an outstanding count. A descriptor taken at the input is
-admitted when its port's count is below ``PORT_LIMIT[port]``. It then adds one to the count until
+admitted when its port's count at the start of the cycle is below ``PORT_LIMIT[port]``. A release
+in the same cycle does not make room for it. It then adds one to the count until
 it enters the output buffer, after its last pass. A descriptor whose port is at or above its limit
 is not admitted into its chain. It takes one pass slot, leaves with cause ``port_limit`` and is
 never counted. A limit of 0 disables the port. A lowered limit acts on the next admission, and
@@ -219,7 +221,9 @@ Space  Contents       Data words  Index
 =====  =============  ==========  ================================================
 
 A write command carries its data words; a read command carries none. Index bits above those
-listed are ignored.
+listed are ignored, so register addresses are ``index[7:0]``. In a template word, bits [7:0] hold
+the lowest-numbered of its four bytes and bits [31:24] the highest. In a chain word, word 0 holds
+entry bits [31:0] and word 1 bits [63:32].
 
 Node behaviour
 ^^^^^^^^^^^^^^
@@ -244,7 +248,8 @@ Register map
 ^^^^^^^^^^^^
 
 Registers are 32 bits wide. Unused bits read as zero and are ignored on write. Addresses not
-listed read as zero and ignore writes, and are answered with done = 1.
+listed, and writes to read-only registers, are answered with done = 1 and have no effect, and
+reads of unlisted addresses return zero.
 
 ==============  ==================  ====  ===========  ============================================
 Address         Name                Type  Reset        Description
@@ -283,8 +288,8 @@ Ring write of a counter, and a pass     As for the read: passes admitted before 
 that increments it                      are counted before the write, which sets the value.
 Ring read of PORT_COUNT, and an         The read returns the count at the start of the
 admission or release on that port       command's admission cycle.
-Admission and release on one port in    Net zero.
-one cycle
+Admission and release on one port in    Net zero. The admission is judged on the count at
+one cycle                               the start of the cycle, before the release.
 Read and write of one recirculation     Never in one cycle on one macro: the write goes to
 bank                                    the other bank (see the specification).
 Core reset and ring reset               Independent: each resets its own domain, and the

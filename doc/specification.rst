@@ -34,9 +34,11 @@ Cycle  Stage     Work
                  counters updated
 =====  ========  ==================================================================================
 
-A single-layer packet is in the output buffer at the edge that ends cycle 7, so ``out_valid`` rises
-8 cycles after the input handshake. The bound is 12 cycles. The spare cycles are kept for narrow
-control paths and are not spent.
+A single-layer packet enters the output buffer at the edge that ends cycle 7, so ``out_valid`` is
+high after edge 7 and the deparser can take the packet at edge 8 at the earliest. The latency is
+counted from the edge that takes the descriptor to the first edge at which ``out_valid`` is
+sampled high: 8 cycles without contention, against a bound of 12. The spare cycles are kept for
+narrow control paths and are not spent.
 
 Pipeline hold
 ^^^^^^^^^^^^^
@@ -46,7 +48,10 @@ at EXIT has finished, the whole pipeline holds for that cycle: no stage register
 table changes state, and no new descriptor or ring command is admitted. The skid buffer still
 takes descriptors while it has room, and the output buffer still delivers. The hold is computed
 from registered state only, as a register, so ``out_ready`` reaches only the output buffer's
-enables and the hold register beside it.
+enables and the hold register beside it. ``out_ready`` arrives 400 ps after the clock edge at the east end
+of the north edge. It drives the output buffer's clock-gate enables and the hold register, both
+placed under the output pins. The hold register is duplicated, one copy for each group of loads,
+so that no copy drives across the whole die.
 
 During a hold every SRAM repeats the read that it did in the last cycle that advanced, and does
 no write. A write that was due in the held cycle is done when the pipeline advances, because the
@@ -72,7 +77,8 @@ slot. There are 128 credits, one per slot, so a pass that continues always finds
 TEMPLATE. A descriptor rejected by its port limit needs no credit.
 
 The port count check and update happen in ADMIT in one cycle. The count is read from a 32-way
-mux, compared with the limit, and written back, net of any release in the same cycle.
+mux, compared with the limit, and written back, net of any release in the same cycle. The
+comparison uses the count from the start of the cycle, so a release never feeds the comparison.
 
 Recirculation buffer
 ^^^^^^^^^^^^^^^^^^^^
@@ -123,9 +129,11 @@ The current value and the counts behind it are in the runs table.
 The flip-flops come mainly from five wide registers: TEMPLATE and FIXUP (the layer, 8 x
 ``LAYER_BYTES`` bits each), SHIFT1 (1,024 stack bits and the layer), SHIFT2 (1,024) and the
 two-entry output buffer (2 x 1,152). With ``LAYER_BYTES`` at 64 these are about 5,900 flip-flops,
-and control, admission, the queues and the ring add about 4,000. Scan allows 24 chains of 500, so
-12,000 places. Chains do not mix clocks: one chain takes the ring clock's flip-flops (under 500)
-and 23 take the core's. No 1,152-bit register stage can be added without removing another.
+and control, admission, the queues and the core side of the ring add about 4,000. Scan allows 24
+chains of 500. Chains do not mix clocks, so one chain takes the ring clock's flip-flops and 23
+take the core's, which leaves 11,500 places for about 9,900 core flip-flops. The ring node's 256-bit
+data register serves both the command and the read data, which keeps the ring side near 350
+flip-flops, within its one chain. The measured counts are in the runs table.
 
 Clocks
 ------
@@ -153,9 +161,14 @@ Clock-domain crossing
 Ring commands cross as a four-phase request and acknowledge through ``lamoni_sync`` (two
 flip-flops). A sequence bit travels with the request and comes back with the acknowledge. The
 node raises a request only while the synchronized acknowledge is low, and holds the command stable
-while the request is high. The core copies the command when its synchronized request rises, drops
-it if the request falls before it is admitted, and acknowledges after the command's EXIT, holding
-the read data stable while the acknowledge is high. After it sees the acknowledge the node copies
+while the request is high. The core takes a command when its synchronized request is high, its acknowledge is low and no
+command is pending or in flight, and only after it has seen the request low since its own reset,
+so a command is never run twice across a core reset. It drops a pending command whose request
+falls before admission. It acknowledges after the command's EXIT, with the command's sequence
+bit, and holds the read data stable while the acknowledge is high. A command whose request fell
+while it was in flight completes without an acknowledge. The node accepts only an acknowledge
+whose sequence bit matches its request, so an acknowledge that comes late, after a time-out, is
+never taken for the next command's. The read data register is not reset. After it sees the acknowledge the node copies
 the read data and waits one more ring cycle. It reports done only if the acknowledge is still high
 and no core reset was seen.
 
@@ -169,9 +182,9 @@ Resets
 ^^^^^^
 
 Both resets are synchronous and active high. ``rst`` is registered once, and the core logic is
-reset by the registered copy. ``in_ready`` and ``out_valid`` are cleared by ``rst`` itself. So no
-transfer is accepted by logic that is already in reset, and the outputs fall one edge before the
-logic behind them is cleared (see :doc:`interface`, Resets).
+reset by the registered copy. ``in_ready`` and ``out_valid`` are cleared by ``rst`` itself and held low while the registered copy
+is high. So no transfer is accepted by logic that is already in reset, and the outputs fall one
+edge before the logic behind them is cleared (see :doc:`interface`, Resets).
 
 Power
 -----
@@ -201,8 +214,8 @@ output handshake. Ring, scan, reset and clock pins are on the west edge beside t
 
 The core is split into three bands. The south band holds the eight stack macros, bank 0 and bank 1
 of each 32-byte group facing each other so that their bank mux sits between their pins. The middle
-band holds the two control macros, the eight chain macros in two pairs of two and the four template
-macros in two pairs. The north band holds all logic, with fix-up, shifter and output buffer in byte
+band holds, from west to east, the two control macros, the eight chain macros in two groups of
+four (two columns of two stacked macros, 84 um tall) and the four template macros in two pairs. The north band holds all logic, with fix-up, shifter and output buffer in byte
 columns under their pins, byte 0 west and byte 127 east, and the input, admission and ring logic
 under the input descriptor pins at the west end.
 
