@@ -133,3 +133,84 @@ Second set of cases
      - The core's reset flag is stretched to 32 core cycles. The node checks the acknowledge and
        the reset flag one ring cycle after it copies the data, and reports done = 0 otherwise.
      - ``core_reset`` (ring read overlapping a core reset)
+
+Review of the pipeline hold
+---------------------------
+
+The change from parking to a pipeline hold was reviewed against the requirements and the revised
+specification. No fault was shown in the hold and the SRAM read replay themselves (consecutive
+holds, a hold during a ring table write, a hold after a head read, the bank rule and the credits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A chain read is admitted, then held by the deparser until the node times out and sends the
+       next command. The late acknowledge of the first command completes the second with the wrong
+       data, or reports a write done that never happened.
+     - Serious
+     - The core takes a command only when idle, completes without an acknowledge a command whose
+       request fell in flight, and the node accepts only an acknowledge with its own sequence bit.
+     - ``ring`` (time-out under a long deparser stall, then the next command)
+   * - H2
+     - A one-cycle core reset while an acknowledged request is still high makes the core see the
+       request rise again and run the command twice.
+     - Serious
+     - After its reset the core takes a command only after it has seen the request low. The read
+       data register is not reset.
+     - ``core_reset`` (core reset in each phase of the handshake)
+   * - H3
+     - The scan margin text contradicted its own figures.
+     - Minor
+     - Margin derived again in the specification (11,500 core places for about 9,900 flip-flops).
+     - Synthesis flip-flop counts in the runs table
+   * - H4
+     - The middle band's chain macros were miscounted.
+     - Minor
+     - Described as two groups of four, two columns of two stacked macros.
+     - Floorplan check in CI
+   * - H5
+     - The cell family rule did not parse the ICG cells with a two-letter suffix (DC).
+     - Minor
+     - The rule takes a letter group, and the script fails on any name that it cannot parse.
+     - Cell-list script's own failing case in ``tests/cases``
+   * - H6
+     - The port-limit check did not say whether a same-cycle release makes room.
+     - Minor
+     - The count from the start of the cycle is compared, so it does not.
+     - ``port_limits``
+   * - H7
+     - The order of fragment-needed and the pass-limit drop was undefined.
+     - Minor
+     - An MTU miss with the drop bit clear marks fragment-needed with cause 0 and skips the
+       pass-limit check.
+     - ``bad_entries``
+   * - H8
+     - Template word byte order, register aliasing, writes to read-only registers and the value
+       of ``LAYER_BYTES`` were not stated.
+     - Minor
+     - All four stated in the interface.
+     - ``ring``
+   * - H9
+     - The two documents disagreed on when ``in_ready`` rises after reset.
+     - Minor
+     - ``in_ready`` is held low by the registered reset too, and rises at edge R1 + 1.
+     - ``core_reset``
+   * - H10
+     - ``out_ready`` had no stated budget although it drives 2,304 enables.
+     - Minor
+     - Budget stated (400 ps input delay), enables placed under the output pins, hold register
+       duplicated.
+     - Timing report of the ``out_ready`` paths at placement
+   * - H11
+     - The latency figure was off by one against the edge count.
+     - Minor
+     - The measure is defined: from the taking edge to the first edge with ``out_valid`` high,
+       8 cycles.
+     - ``workload`` (figure ``single_layer_latency_cycles``)

@@ -135,7 +135,9 @@ Bits       Field         Description
 [63]       (reserved)    Ignored
 =========  ============  ======================================================================
 
-An entry is bad when ``layer_len`` exceeds ``LAYER_BYTES``, when ``ip_en`` is set and
+``LAYER_BYTES`` is the longest layer that the block pushes. It is 64 in this release, and may be set
+between 40 and 64 when the block is built. An entry is bad when ``layer_len`` exceeds
+``LAYER_BYTES``, when ``ip_en`` is set and
 ``ip_off + 20`` exceeds ``layer_len``, or when ``udp_en`` is set and ``udp_off + 8`` exceeds
 ``layer_len``. A layer length of 0 is legal and pushes nothing.
 
