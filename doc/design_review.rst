@@ -205,8 +205,8 @@ holds, a hold during a ring table write, a hold after a head read, the bank rule
    * - H10
      - ``out_ready`` had no stated budget although it drives 2,304 enables.
      - Minor
-     - Budget stated (400 ps input delay), enables placed under the output pins, hold register
-       duplicated.
+     - Budget stated (400 ps input delay), enables placed under the output pins, the hold net
+       buffered across the die.
      - Timing report of the ``out_ready`` paths at placement
    * - H11
      - The latency figure was off by one against the edge count.

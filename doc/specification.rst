@@ -50,8 +50,8 @@ takes descriptors while it has room, and the output buffer still delivers. The h
 from registered state only, as a register, so ``out_ready`` reaches only the output buffer's
 enables and the hold register beside it. ``out_ready`` arrives 400 ps after the clock edge at the east end
 of the north edge. It drives the output buffer's clock-gate enables and the hold register, both
-placed under the output pins. The hold register is duplicated, one copy for each group of loads,
-so that no copy drives across the whole die.
+placed under the output pins. The hold register's net reaches every stage and all 22 SRAM
+wrappers, and is buffered across the die in placement.
 
 During a hold every SRAM repeats the read that it did in the last cycle that advanced, and does
 no write. A write that was due in the held cycle is done when the pipeline advances, because the

@@ -1,0 +1,18 @@
+// Clock gate
+
+module lamoni_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Instantiate the kit cell so that synthesis keeps exactly one approved ICG here
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
