@@ -17,6 +17,7 @@
     "rtl/lamoni_shifter.sv",
     "rtl/lamoni_recirc_buf.sv",
     "rtl/lamoni_exit.sv",
+    "rtl/lamoni_pass_ctrl.sv",
     "rtl/lamoni_regs.sv",
     "rtl/lamoni_ring_node.sv",
     "rtl/lamoni_ring_cdc.sv",
@@ -24,24 +25,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
-  "more_resets": [{"port": "ring_rst", "active": "high", "sync": true}],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "lamoni_encap_tb",
-    "files": ["macros/fakeram_256x64.sv", "macros/fakeram7_256x256.sv", "macros/fakeram7_64x256.sv", "model/lamoni_model.sv", "tb/lamoni_encap_tb.sv"],
+    "files": [
+      "macros/fakeram_256x64.sv",
+      "macros/fakeram7_256x256.sv",
+      "macros/fakeram7_64x256.sv",
+      "model/lamoni_model.sv",
+      "tb/lamoni_encap_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lamoni_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/config.mk", "sdc": ["flow/constraints/lamoni_encap_func.sdc"]},
-  "goal": {"figure": "passes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/config.mk",
+    "sdc": [
+      "flow/constraints/lamoni_encap_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "passes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

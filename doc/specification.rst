@@ -196,14 +196,26 @@ each SRAM counted at 2.5 mW.
 Cell list
 ---------
 
-The yield-approved view is built from the installed ASAP7 Liberty files by a project script. It
-removes every SLVT flip-flop, latch and clock gate and, for each threshold flavour, the weakest
-drive of each family that has a stronger one. A family is the cell name without its drive suffix
-(``x`` followed by the drive, with ``p`` as the decimal point, and an optional letter after it):
-BUFx2, INVxp33, DFFHQNx1, SDFHx1 and ICGx1 are each the weakest of their family. Every flow step
-reads this view, including hold, tie, clock tree and ECO cells. A second script checks every
-netlist for removed cells and reports the SLVT share of instances, which must stay at or below
-32%.
+The yield-approved view is built from the installed ASAP7 Liberty files by
+``scripts/celllist/build_celllist.py``. It removes every SLVT flip-flop, latch and clock gate and,
+for each threshold flavour, the weakest drive of each family that has a stronger one. A family is
+the cell name without its flavour suffix, its drive (``xN``, ``xNpM`` or ``xpNN``, with ``p`` as the
+decimal point) and any letters after the drive. So BUFx12f belongs to BUF, ICGx2p67DC to ICG and
+HB1xp67 to HB1. Cells without a Liberty view (taps, fillers and decaps) have no drive and are
+kept. Every flow step reads this view, including hold, tie, clock tree and ECO cells.
+
+Of the 606 cells of the three flavours, 164 are removed and 442 approved:
+
+* RVT and LVT each lose the same 46 cells: AND2x2, AND3x1, AND4x1, AND5x1, AO21x1, AO221x1, AO22x1,
+  AO32x1, AO331x1, AO332x1, AO333x1, AOI211xp5, AOI21xp33, AOI221xp5, AOI22xp33, AOI31xp33, BUFx2,
+  CKINVDCx5p33, INVxp33, MAJx2, NAND2xp33, NAND3xp33, NAND4xp25, NOR2xp33, NOR3xp33, NOR4xp25,
+  O2A1O1Ixp33, OA331x1, OA332x1, OA333x1, OAI21xp33, OAI22xp33, OAI31xp33, OR2x2, OR3x1, OR4x1, OR5x1,
+  XNOR2xp5 and XOR2xp5, and the sequential DFFHQNx1, DFFLQNx1, DHLx1, DLLx1, ICGx1, SDFHx1 and SDFLx1.
+* SLVT loses the same 39 logic cells and all 33 of its flip-flops, latches and clock gates.
+
+Synthesis also leaves out DFFHQx4 and DFFLQx4, which have no scan twin, so that every flip-flop
+maps to DFFHQN. ``scripts/celllist/check_netlist.py`` checks any netlist for removed cells and
+cells outside the view, and reports the SLVT share of instances, which must stay at or below 32%.
 
 Floorplan
 ---------

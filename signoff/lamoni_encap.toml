@@ -7,6 +7,19 @@ synth = "build/synth/lamoni_encap.v"
 odb = "build/pnr/final.odb"
 gds = "build/pnr/final.gds"
 
+# Corners on the approved view, built by make celllist
+[[corner]]
+name = "SS"
+lib = "build/celllist/*_SS_*.lib"
+
+[[corner]]
+name = "TT"
+lib = "build/celllist/*_TT_*.lib"
+
+[[corner]]
+name = "FF"
+lib = "build/celllist/*_FF_*.lib"
+
 # fakeram7_64x256 ships only an empty stub, and the kit's other models OR writes into the array
 [[macro]]
 name = "fakeram_256x64"

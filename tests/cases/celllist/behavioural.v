@@ -1,0 +1,8 @@
+// Netlist with a behavioural block
+module behavioural_top (clk, d, q);
+  input clk;
+  input d;
+  output reg q;
+
+  always @(posedge clk) q <= d;
+endmodule
