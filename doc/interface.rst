@@ -135,7 +135,7 @@ Bits       Field         Description
 [63]       (reserved)    Ignored
 =========  ============  ======================================================================
 
-``LAYER_BYTES`` is the longest layer that the block pushes. It is 64 in this release, and may be set
+``LAYER_BYTES`` is the longest layer that the block pushes. It is 40 in this release, and may be set
 between 40 and 64 when the block is built. An entry is bad when ``layer_len`` exceeds
 ``LAYER_BYTES``, when ``ip_en`` is set and
 ``ip_off + 20`` exceeds ``layer_len``, or when ``udp_en`` is set and ``udp_off + 8`` exceeds

@@ -3,7 +3,7 @@
 package lamoni_pkg;
 
   // Layer datapath width, 40 to 64 bytes
-  parameter int LAYER_BYTES = 64;
+  parameter int LAYER_BYTES = 40;
   localparam int LAYER_WIDTH = 8 * LAYER_BYTES;
   localparam int LAYER_COLUMNS = (LAYER_BYTES + 31) / 32;
 
