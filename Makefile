@@ -3,7 +3,7 @@
 CONFIG := signoff/lamoni_encap.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage early ci signoff clean
+.PHONY: all bench mutants coverage early fourstate ci signoff clean
 
 all: place
 
@@ -24,8 +24,14 @@ coverage:
 early: build/pnr/3_place.odb
 	signoff run $(CONFIG) --early build/pnr/3_place.odb -j $(JOBS) --out build/signoff/early
 
+# Four-state reset simulation of the synthesized netlist, and its failing case
+fourstate: build/synth/synth.done
+	bash scripts/fourstate.sh build/synth/lamoni_encap.v
+	scripts/celllist/expect_failure.sh "FOURSTATE FAIL" \
+	  bash scripts/fourstate.sh tests/cases/fourstate/unreset_out_valid.v build/fourstate/unreset_out_valid
+
 # Everything that CI runs on a landing
-ci: mutants ci-flow early check-floorplan check-cells
+ci: mutants fourstate ci-flow early check-floorplan check-cells
 
 # Full rebuild to GDS and sign-off
 signoff: final
