@@ -61,7 +61,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=chains +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=port_limits +seed=1",
+      "+test=bad_entries +seed=1",
+      "+test=buffer +seed=1",
+      "+test=ring +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=ring_reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

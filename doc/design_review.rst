@@ -65,7 +65,9 @@ Plan review
      - Minor
      - A head that was read always wins ADMIT, and a head is left unread only when the opposite
        bank is full.
-     - ``buffer`` (one bank filled)
+     - ``buffer`` (fourteen-pass chains at full offer). With the pipeline hold, a read head always
+       wins and heads are read every cycle but for ring commands, so the buffer never fills from
+       the ports: the run peaks at 12 packets in flight. The full-bank path is reached by no run.
    * - R7
      - The fix-up register is overwritten before SHIFT2 merges the layer.
      - Minor
@@ -75,7 +77,8 @@ Plan review
      - A late free of the old slot could leave a TEMPLATE write with no slot.
      - Minor
      - The old slot is freed at ADMIT. Credits cover every pass in flight that may continue.
-     - ``buffer`` (buffer held full with recirculating traffic)
+     - ``buffer`` (no loss or duplication under fourteen-pass chains). As for R6, the buffer
+       cannot be held full from the ports, so credit exhaustion is reached by no run.
    * - R9
      - Wire stages on the 1,152-bit paths do not fit the scan budget.
      - Minor

@@ -203,7 +203,13 @@ module lamoni_ring_node (
     if (command_state == COMMAND_WAIT && acknowledged && !core_reset_sync && !timed_out) begin
       data <= ack_data;
     end else if (ring_in_valid && !header_word && word_mode == FRAME_TAKE) begin
-      data[32*word_index +: 32] <= ring_in_data;
+      // Write each word with a constant select. Yosys turns a variable-base select on the left
+      // into a negative-base one, which its simulation model reads as zero.
+      for (int word = 0; word < 8; word++) begin
+        if (word_index == 3'(word)) begin
+          data[32*word +: 32] <= ring_in_data;
+        end
+      end
     end
   end
 

@@ -1,0 +1,181 @@
+Verification
+============
+
+lamoni_encap is verified at its ports by one self-checking testbench, ``lamoni_encap_tb`` in
+``tb/lamoni_encap_tb.sv``, against a reference model, the package ``lamoni_model`` in
+``model/lamoni_model.sv``. Both are written from :doc:`interface` and :doc:`specification`. The
+testbench instantiates the design once as ``dut`` with its default parameters, so it runs at the
+``LAYER_BYTES`` that ``lamoni_pkg`` sets, and it never looks inside the design.
+
+Reference model
+---------------
+
+The model holds the chain table, the template table and the registers. Its function ``process``
+takes an input descriptor and returns the output stack and descriptor, with every check in the
+order of the drop cause table, the length fields and RFC 1624 checksum update of the fix-up, and
+the stack push. Whether the packet passed its port limit is an argument of ``process``, because the
+port counts depend on pipeline timing. The testbench advances the model's drop and fragment
+counters for every packet that leaves.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` and ``ring_clk`` at 10 ns, offset by a fraction
+of a nanosecond so that the two clocks keep no fixed phase relation to the sampling. Every input
+changes at a falling edge of its clock, and every output is sampled at the rising edge. The bench
+draws its stimulus from its own generator, seeded by ``+seed``, so a run repeats exactly whatever
+seed the simulator is given.
+
+The tables are written only through the ring, in the frames that :doc:`interface` describes.
+One process sends every ring frame and waits for the response, so commands never overlap.
+
+Each packet carries a serial number in ``meta[31:0]``, by which its output is matched to its input.
+The testbench checks the following at the ports:
+
+* Every output matches the model bit for bit, stack and descriptor. A packet that was never taken
+  or leaves twice fails the run, and every packet taken must have left by the end of the run
+  unless a core reset discarded it.
+* A ring write is applied to the model when it is sent. A packet that left no more than 7 cycles
+  after the write was sent must match the old table, and one taken after the response must match
+  the new one. A packet in between may match either.
+* A port-limit decision must agree with the packets that were possibly or certainly counted
+  against the port. The bench counts an admitted packet from one edge after its input transfer at
+  the earliest, until a release at least seven edges after its input transfer and at least one
+  edge before its output transfer.
+* A packet must not leave after a packet that was taken later and took at least as many passes.
+  This follows from in-order admission and the first-in first-out recirculation queue. Other
+  orders are left unchecked.
+* Every IPv4 header that a template holds with a valid checksum is recomputed in the output
+  stack, unless a table write overlapped the packet. Its one's complement sum must be 0xFFFF, and
+  its total length and any UDP length must equal the number of bytes from that header to the end
+  of the packet.
+* ``out_stack`` and ``out_desc`` stay stable while a packet waits, and keep the last packet taken
+  while ``out_valid`` is low. ``in_ready`` and ``out_valid`` follow the core reset timing of
+  :doc:`interface`.
+* A forwarded ring word appears exactly one ring cycle after it arrived. A response echoes its
+  command's header, carries the right number of data words in consecutive cycles, and never
+  answers a command for spaces 4 to 7 with done = 1.
+* Counters and port counts read at idle match exactly. A counter read during traffic must lie
+  between the drops of packets that left before the command was sent and the drops of packets
+  taken before the response. A port count read during traffic is bounded the same way.
+
+A run stops with ``BENCH FAIL`` after 20 errors, or when its cycle limit (the watchdog) is
+reached. A run also fails when a case that it sets out to cover never happens, for example a
+drop cause that no packet reached.
+
+Figures
+-------
+
+The workload run prints two figures for sign-off.
+
+=================================  ==========================================================  ======
+Figure                             Measured as                                                 Goal
+=================================  ==========================================================  ======
+``passes_per_cycle``               Passes of the packets that leave in a 2,000-cycle window    >= 1.0
+                                   of single-layer traffic, with the parser always offering
+                                   and the deparser always ready, divided by 2,000 and cut
+                                   to four decimals
+``single_layer_latency_cycles``    Largest number of edges from a packet's input transfer      <= 12
+                                   to the first edge at which ``out_valid`` is high with it,
+                                   over the same window
+=================================  ==========================================================  ======
+
+The specification gives a single-layer latency of 8 cycles, so the workload run also fails when
+the latency differs from 8.
+
+Runs
+----
+
+The last column names the rows of :doc:`design_review` that each run covers.
+
+===================================  ===================================================================  ===================
+Run                                  Checks                                                               Rows
+===================================  ===================================================================  ===================
+``+test=workload +seed=1``           Single-layer traffic at full rate for the figures, then mixed one-   R7, H11
+                                     to four-layer chains back to back
+``+test=chains +seed=1``             Every layer length from 0 to ``LAYER_BYTES`` in chains of one to     R7
+                                     four layers, IPv4 and UDP fields at many offsets, packet lengths up
+                                     to 16,383, deparser ready 85% in the second half
+``+test=backpressure +seed=1``       Five-cycle stalls while packets of one to three passes finish        R1, R2, S1
+                                     around them, full rate after a stall, a one-cycle stall costing one
+                                     pass slot at most, ``out_ready`` random at 90% with the output rate
+                                     bounded by the ready cycles, a ring command answered with done = 0
+                                     during a 3,500-cycle stall
+``+test=port_limits +seed=1``        Ports at limit 0 and 1 among full-rate traffic with no loss of       R4, S2, H6
+                                     output rate, port counts read during traffic, a port at limit 4
+                                     sending every cycle, a limit lowered from 4 to 2 with four packets
+                                     counted, admissions and releases on one port at once
+``+test=bad_entries +seed=1``        Parity errors on each parity bit and on a second pass, layer         R5, H7
+                                     lengths over ``LAYER_BYTES``, IPv4 and UDP fields beyond the layer,
+                                     a stack budget of 200 and of 60, MTU drop and fragment-needed, an
+                                     MTU miss on the pass that reaches the pass limit, a looping chain
+                                     at the pass limit, every counter read back, counters written and
+                                     wrapping
+``+test=buffer +seed=1``             Fourteen-pass chains offered at full rate with ring reads between,   R6, R8 (see Limits)
+                                     then the deparser ready 60%, no loss or duplication, every packet
+                                     leaves, no more packets in flight than the 128 credits, the skid
+                                     buffer and the output buffer allow
+``+test=ring +seed=1``               Register map after reset, unlisted and read-only addresses, index    H1, H8
+                                     bits above the table size and register addresses taken from
+                                     ``index[7:0]``, spaces 4 to 7, one command of each space in mid-
+                                     traffic taking one pass slot each, chain, template and register
+                                     writes under the traffic that uses them, ten writes held by a
+                                     2,800-cycle deparser stall at stepped offsets and each followed by
+                                     a read of another entry, frames for other nodes and responses
+                                     forwarded, a command sent while the node answers, a frame cut short
+``+test=core_reset +seed=1``         Core reset in mid-traffic at an edge that also takes a descriptor,   R3, S3, S4, H2, H9
+                                     a descriptor offered as the reset ends taken when ``in_ready``
+                                     rises, registers back to their reset values, 32 reads of two
+                                     entries in turn overlapping resets (half of them one cycle long) at
+                                     stepped offsets, each answered with done = 0 or correct data,
+                                     commands during and right after a reset answered with done = 0, a
+                                     one-cycle reset in mid-traffic
+``+test=ring_reset +seed=1``         Ring reset in mid-traffic with the core at full rate, in mid-frame,  R3
+                                     during a command and at six points after a write, each followed by
+                                     a command in the first ring cycle after the reset
+``+test=random +seed=1`` to ``3``    Six phases each of random chains, bad entries, ports, limits, gaps
+                                     and ``out_ready``, with ring reads and writes during traffic
+===================================  ===================================================================  ===================
+
+R10 is covered by the bank-rule assertion in ``lamoni_recirc_buf``, which every run executes,
+because Verilator checks immediate assertions without further options. Every run also fails when
+``LAYER_BYTES`` lies outside 40 to 64.
+
+Running the testbench
+---------------------
+
+Sign-off runs every entry of ``bench.plusargs`` in ``design.json``:
+
+.. code-block:: console
+
+   signoff run signoff/lamoni_encap.toml --only design,bench
+
+To run one case by hand, build the bench with Verilator and pass the run's arguments. The ICG
+model comes from the kit's sequential cell file, which sign-off supplies by itself.
+
+.. code-block:: console
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -j 2 --top-module lamoni_encap_tb -Mdir build/tb/obj rtl/lamoni_pkg.sv rtl/lamoni_*.sv macros/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     model/lamoni_model.sv tb/lamoni_encap_tb.sv
+   build/tb/obj/Vlamoni_encap_tb +test=ring +seed=1 +period_ns=1.0
+
+Every run prints its progress, a line of outcomes (how many packets were pushed, dropped for each
+cause or marked fragment-needed, and how many IPv4 headers were recomputed), a summary, and
+``BENCH PASS`` or ``BENCH FAIL`` last.
+
+Limits
+------
+
+The recirculation buffer cannot be filled from the ports. A head that was read always wins
+admission, so the waiting packets stay within about one loop of the pipeline, and the buffer run
+peaks at about a dozen packets in flight. The full-bank cases of R6 and R8 are therefore not
+reached by any run. The buffer run covers their outcome (every recirculating packet leaves, no
+slot is lost) under the heaviest recirculating load that the ports allow.
+
+A core reset that reaches the ring node only in the ring cycle in which it confirms an
+acknowledged read cannot be seen at the ports, because the read data was already copied. The
+bench accepts done = 1 with correct data there.
+
+Scan shift, timing and the clock gates' test enable are outside the testbench.
