@@ -27,7 +27,10 @@ draws its stimulus from its own generator, seeded by ``+seed``, so a run repeats
 seed the simulator is given.
 
 The tables are written only through the ring, in the frames that :doc:`interface` describes.
-One process sends every ring frame and waits for the response, so commands never overlap.
+One process sends every ring frame and waits for the response, so commands never overlap. The
+standard templates are written in pairs that share a row, template ``t`` of pair 0 first and
+then template ``t + 256`` of pair 1, so a write that reaches the wrong pair corrupts a template
+that the traffic uses.
 
 Each packet carries a serial number in ``meta[31:0]``, by which its output is matched to its input.
 The testbench checks the following at the ports:
@@ -41,7 +44,8 @@ The testbench checks the following at the ports:
 * A port-limit decision must agree with the packets that were possibly or certainly counted
   against the port. The bench counts an admitted packet from one edge after its input transfer at
   the earliest, until a release at least seven edges after its input transfer and at least one
-  edge before its output transfer.
+  edge before its output transfer. In a burst of descriptors on one port that are all decided
+  before any of them is released, exactly the first ``PORT_LIMIT`` of them must be admitted.
 * A packet must not leave after a packet that was taken later and took at least as many passes.
   This follows from in-order admission and the first-in first-out recirculation queue. Other
   orders are left unchecked.
@@ -55,6 +59,8 @@ The testbench checks the following at the ports:
 * A forwarded ring word appears exactly one ring cycle after it arrived. A response echoes its
   command's header, carries the right number of data words in consecutive cycles, and never
   answers a command for spaces 4 to 7 with done = 1.
+* A command sent while an earlier one is held in the pipeline past its time-out must be answered
+  with done = 1 and the right data when the stall ends well within its own time-out.
 * Counters and port counts read at idle match exactly. A counter read during traffic must lie
   between the drops of packets that left before the command was sent and the drops of packets
   taken before the response. A port count read during traffic is bounded the same way.
@@ -104,7 +110,9 @@ Run                                  Checks                                     
 ``+test=port_limits +seed=1``        Ports at limit 0 and 1 among full-rate traffic with no loss of       R4, S2, H6
                                      output rate, port counts read during traffic, a port at limit 4
                                      sending every cycle, a limit lowered from 4 to 2 with four packets
-                                     counted, admissions and releases on one port at once
+                                     counted, admissions and releases on one port at once, a different
+                                     limit on every port read back, then limits of 0 to 7 with each port
+                                     admitting exactly its limit out of a burst of eight
 ``+test=bad_entries +seed=1``        Parity errors on each parity bit and on a second pass, layer         R5, H7
                                      lengths over ``LAYER_BYTES``, IPv4 and UDP fields beyond the layer,
                                      a stack budget of 200 and of 60, MTU drop and fragment-needed, an
@@ -117,10 +125,12 @@ Run                                  Checks                                     
                                      buffer and the output buffer allow
 ``+test=ring +seed=1``               Register map after reset, unlisted and read-only addresses, index    H1, H8
                                      bits above the table size and register addresses taken from
-                                     ``index[7:0]``, spaces 4 to 7, one command of each space in mid-
-                                     traffic taking one pass slot each, chain, template and register
-                                     writes under the traffic that uses them, ten writes held by a
-                                     2,800-cycle deparser stall at stepped offsets and each followed by
+                                     ``index[7:0]``, templates of both pairs on one row read back,
+                                     spaces 4 to 7, one command of each space in mid-traffic taking one
+                                     pass slot each, chain, template and register writes under the
+                                     traffic that uses them, ten writes held by a 2,800-cycle deparser
+                                     stall at stepped offsets, each followed by a counter read sent
+                                     during the stall and held by a second stall right after it, and by
                                      a read of another entry, frames for other nodes and responses
                                      forwarded, a command sent while the node answers, a frame cut short
 ``+test=core_reset +seed=1``         Core reset in mid-traffic at an edge that also takes a descriptor,   R3, S3, S4, H2, H9
@@ -165,14 +175,58 @@ Every run prints its progress, a line of outcomes (how many packets were pushed,
 cause or marked fragment-needed, and how many IPv4 headers were recomputed), a summary, and
 ``BENCH PASS`` or ``BENCH FAIL`` last.
 
+Mutants and coverage
+--------------------
+
+Sign-off also draws mutants of the RTL and runs them against the twelve runs, and measures line and
+branch coverage over all the runs together. You run them as follows:
+
+.. code-block:: console
+
+   signoff run signoff/lamoni_encap.toml --only design,bench,mutants -j 4
+   signoff run signoff/lamoni_encap.toml --only coverage -j 4
+
+The current RTL gives these results.
+
+======================  =========================  =====
+Check                   Result                     Bar
+======================  =========================  =====
+Mutants, all modules    27 of 30 caught (90%)      85%
+Mutants, control logic  18 of 20 caught (90%)      70%
+Lines                   545 of 547 (99.6%)         90%
+Branches                270 of 272 (99.3%)         90%
+======================  =========================  =====
+
+The survivors and the uncovered lines cannot be reached from the ports, for the reasons given
+under Limits.
+
 Limits
 ------
 
-The recirculation buffer cannot be filled from the ports. A head that was read always wins
-admission, so the waiting packets stay within about one loop of the pipeline, and the buffer run
-peaks at about a dozen packets in flight. The full-bank cases of R6 and R8 are therefore not
-reached by any run. The buffer run covers their outcome (every recirculating packet leaves, no
-slot is lost) under the heaviest recirculating load that the ports allow.
+The recirculation buffer cannot be filled from the ports. A new descriptor is admitted only in a
+cycle for which no head was read, and a head goes unread only when the recirculation queue is
+empty, a ring command takes the cycle or a bank is full. When the queue is empty, every packet in
+the loop is in one of the seven stages from ADMIT to EXIT, so only about eight passes hold or wait
+for a slot at any time. The buffer run peaks at about a dozen packets in flight, counting those in
+the skid and output buffers. The full-bank cases of R6 and R8 are therefore not reached by any run.
+The buffer run covers their outcome (every recirculating packet leaves, no slot is lost) under the
+heaviest recirculating load that the ports allow. For the same reason the lowest free slot of a
+bank stays far below 33, and the mutants of slot numbers 33 and 40 in the free-slot search of
+``lamoni_recirc_ctrl`` survive.
+
+During a pipeline hold every SRAM wrapper repeats the read of the last cycle that advanced. A
+mutant that makes a chain wrapper read during a hold although it did not read in that cycle
+(``last_enable`` stuck at 1) changes only the output of that macro, which no pass uses, because the
+pass in CHAIN takes its entry from the bank that it read itself. Two survivors of the control-logic
+draw, in a template wrapper and a stack wrapper, change only whether a macro repeats its read during
+a hold. A macro keeps its read data while it is not enabled, and nothing is written during a hold,
+so the next stage sees the same data.
+
+Two places in ``lamoni_ring_node`` are not covered. The ``default`` item of the command state case
+is never reached, because no input leads to the two unused state codes. The wait in
+``COMMAND_START`` for the synchronized acknowledge to fall is never taken at the specified clocks.
+The node samples the acknowledge for a new command at least one ring cycle after it dropped the
+last request, and the core clears its acknowledge within three core cycles of the request falling.
 
 A core reset that reaches the ring node only in the ring cycle in which it confirms an
 acknowledged read cannot be seen at the ports, because the read data was already copied. The

@@ -1109,10 +1109,12 @@ module lamoni_encap_tb;
   endtask
 
   // standard templates, with headers placed to suit every LAYER_BYTES from 40 to 64
+  // Put each pair-1 template on the row of the pair-0 template written before it, so that a write
+  // reaching the wrong pair corrupts a template in use.
   task automatic setup_templates(int count);
     int ip_offsets [8] = '{0, 14, 4, 18, LAYER_BYTES - 20, -1, 8, 20};
     int udp_offsets [8] = '{20, 34, 24, 8, 0, LAYER_BYTES - 8, 28, 0};
-    int indices [8] = '{5, 300, 130, 401, 64, 511, 200, 257};
+    int indices [8] = '{5, 261, 130, 386, 64, 320, 255, 511};
     $display("cycle %0d: writing %0d templates", cycle, count);
     for (int k = 0; k < count; k++)
       write_template(indices[k], ip_offsets[k], udp_offsets[k] + 8 <= LAYER_BYTES ? udp_offsets[k] : LAYER_BYTES - 8);
@@ -1506,6 +1508,32 @@ module lamoni_encap_tb;
     drain();
     traffic_ports.delete();
     check_idle_registers();
+
+    $display("cycle %0d: a different limit on every port, read back", cycle);
+    for (int port = 0; port < 32; port++)
+      write_register(PORT_LIMIT_ADDRESS + port, 8'(port * 37 + 100));
+    for (int port = 0; port < 32; port++)
+      ring_check(SPACE_REGISTERS, PORT_LIMIT_ADDRESS + port);
+
+    // Send eight descriptors of a four-pass chain back to back, so that every one is decided before
+    // the first returns for its second pass and no release falls within the burst.
+    $display("cycle %0d: limits 0 to 7, a burst of eight descriptors on every port", cycle);
+    lengths = {random_range(1, 8), random_range(1, 8), random_range(1, 8), random_range(1, 8)};
+    write_chain(lengths, indices);
+    for (int port = 0; port < 32; port++)
+      write_register(PORT_LIMIT_ADDRESS + port, (port * 5 + 3) % 8);
+    for (int port = 0; port < 32; port++) begin
+      int unsigned first = next_serial;
+      int limit = (port * 5 + 3) % 8;
+      for (int k = 0; k < 8; k++)
+        offer_queue.push_back(make_descriptor(indices[0], port, random_range(46, 1500)));
+      drain();
+      for (int k = 0; k < 8; k++)
+        if (packets[first + k].admitted != (k < limit))
+          error($sformatf("port %0d at limit %0d: descriptor %0d of a burst %s", port, limit, k,
+                          packets[first + k].admitted ? "admitted" : "rejected"));
+    end
+    check_idle_registers();
   endtask
 
   // bad entries and marks
@@ -1715,6 +1743,14 @@ module lamoni_encap_tb;
     ring_check(SPACE_TEMPLATE_LOW, 77);
     ring_check(SPACE_TEMPLATE_HIGH, 77);
 
+    $display("cycle %0d: templates of both pairs on one row", cycle);
+    write_template(256 + 77, 10, 30);
+    addresses = {77, 256 + 77};
+    foreach (addresses[k]) begin
+      ring_check(SPACE_TEMPLATE_LOW, addresses[k]);
+      ring_check(SPACE_TEMPLATE_HIGH, addresses[k]);
+    end
+
     $display("cycle %0d: spaces 4 to 7", cycle);
     for (int space = 4; space < 8; space++)
       for (int write = 0; write < 2; write++) begin
@@ -1759,12 +1795,18 @@ module lamoni_encap_tb;
     wait_cycles(200);
     drain();
 
-    $display("cycle %0d: writes held past their time-out by a deparser stall", cycle);
+    // Send a read of the parity drop counter, which this traffic leaves unchanged, 220 cycles before
+    // the stall ends, and stall again 10 cycles after it ends. When the write was admitted before the
+    // stall, the read waits until the write leaves, is then held in the pipeline, and must still be
+    // answered with done = 1 and the counter's value.
+    $display("cycle %0d: writes held past their time-out by a deparser stall, each followed by reads", cycle);
     start_traffic(singles);
     for (int k = 0; k < 10; k++) begin
       bit [63:0] old_value = chain_table[spare];
       bit [63:0] new_value;
       bit again;
+      longint read_sent_at;
+      longint first_end;
       make_good(random_range(1, LAYER_BYTES), 0, 0, new_value);
       fork
         ring_command(1, SPACE_CHAIN, spare, {192'b0, new_value}, done, value, sent_at, answered_at);
@@ -1774,8 +1816,28 @@ module lamoni_encap_tb;
           stall_to = cycle + 2800;
         end
       join
-      while (cycle < stall_to + 5)
+      $display("cycle %0d: write %0d answered with done = %0d after %0d cycles", cycle, k, done, answered_at - sent_at);
+
+      first_end = stall_to;
+      while (cycle < first_end - 220)
         @(negedge clk);
+      fork
+        ring_command(0, SPACE_REGISTERS, DROP_COUNT_ADDRESS + CAUSE_PARITY, 0, again, value, read_sent_at, answered_at);
+        begin
+          while (cycle < first_end)
+            @(negedge clk);
+          stall_from = first_end + 10;
+          stall_to = first_end + 310;
+        end
+      join
+      $display("cycle %0d: counter read sent %0d cycles before the stall ended, answered with done = %0d after %0d cycles",
+               cycle, first_end - read_sent_at, again, answered_at - read_sent_at);
+      if (read_sent_at + 150 > first_end)
+        error($sformatf("counter read sent at cycle %0d, too close to the end of the stall at %0d", read_sent_at, first_end));
+      if (!again || value[31:0] != drop_count[CAUSE_PARITY])
+        error($sformatf("counter read sent during the stall after a timed-out write: done %0d, data %h, expected %h",
+                        again, value[31:0], drop_count[CAUSE_PARITY]));
+
       ring_command(0, SPACE_CHAIN, singles[k % 4], 0, again, value, sent_at, answered_at);
       if (!again || value[63:0] != chain_table[singles[k % 4]])
         error($sformatf("read after a timed-out write: done %0d, data %h", again, value[63:0]));
@@ -2079,7 +2141,7 @@ module lamoni_encap_tb;
       "workload": begin watchdog_cycles = 40000; test_workload(); end
       "chains": begin watchdog_cycles = 40000; test_chains(); end
       "backpressure": begin watchdog_cycles = 40000; test_backpressure(); end
-      "port_limits": begin watchdog_cycles = 40000; test_port_limits(); end
+      "port_limits": begin watchdog_cycles = 80000; test_port_limits(); end
       "bad_entries": begin watchdog_cycles = 40000; test_bad_entries(); end
       "buffer": begin watchdog_cycles = 40000; test_buffer(); end
       "ring": begin watchdog_cycles = 100000; test_ring(); end
