@@ -22,9 +22,10 @@ Cycle  Stage     Work
                  control word instead, for admission in the next cycle
 1      ADMIT     Choose the read head, a ring command or a new descriptor. Port count check and
                  update. Chain address to the chain SRAMs
-2      CHAIN     Eight-way bank mux and parity check. Template pointer to the template SRAMs
-3      TEMPLATE  Pair mux and field selection. Entry, stack, MTU and pass-limit checks. New slot
-                 taken and control word written for a pass that continues
+2      CHAIN     Eight-way bank mux and byte parity. Template pointer to the template SRAMs
+3      TEMPLATE  Pair mux, old length and checksum picked, new length fields formed. Parity,
+                 entry, stack, MTU and pass-limit checks. Control word written into a free slot,
+                 which the pass takes if it continues
 4      FIXUP     Length fields and checksum put into the layer. Stack read issued for a
                  recirculating pass
 5      SHIFT1    Stack from the stack macros, bank mux, shift by ``L mod 8`` bytes. Layer carried
@@ -100,12 +101,16 @@ pass's own reads. Free slots are kept as one bit map per bank. Slots waiting for
 kept in one first-in first-out queue of slot numbers, so heads are read in the order in which they
 were written.
 
-A finished pass takes no slot and writes nothing to the buffer.
+A pass that may continue writes its control word in cycle 3 into a free slot of the write bank,
+chosen one cycle earlier, before its checks have ended. The slot is taken only when the pass
+continues. A pass that finishes leaves the slot free and writes no stack, so its control word is
+never read.
 
 Checks and marks
 ^^^^^^^^^^^^^^^^
 
-The parity check is made in CHAIN, the entry, stack, MTU and pass-limit checks in TEMPLATE. The
+Byte parity is formed in CHAIN. The parity, entry, stack, MTU and pass-limit checks are made in
+TEMPLATE. The
 first failing check in the order of :doc:`interface` gives the drop cause. A marked pass pushes no
 layer (the shifters see a length of 0) and finishes. The drop and fragment counters are updated at
 EXIT.

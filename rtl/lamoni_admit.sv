@@ -25,6 +25,11 @@ module lamoni_admit
 
   logic [PORTS-1:0][7:0] port_limit;
   logic [PORTS-1:0][7:0] port_count;
+  logic [PORTS-1:0]      port_full;
+  logic [PORTS-1:0]      admitted;
+  logic [PORTS-1:0]      released;
+  logic [PORTS-1:0]      increment;
+  logic [PORTS-1:0]      decrement;
   logic [7:0]            credits;
   logic                  credit_free;
   logic                  at_limit;
@@ -32,8 +37,10 @@ module lamoni_admit
   logic                  desc_turn;
   logic                  limit_write;
 
-  // Compare the head descriptor's port with its limit
-  assign at_limit = port_count[desc_port] >= port_limit[desc_port];
+  // Look up the head descriptor's port
+  // The compare of each port's count with its limit is registered, so only a one-bit
+  // mux lies between the head's port and the grant.
+  assign at_limit = port_full[desc_port];
   assign credit_free = credits != 8'(BUFFER_SLOTS);
 
   // Grant one source
@@ -48,13 +55,22 @@ module lamoni_admit
 
   // Update the port counts
   // An admission and a release on the same port leave the count as it is.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      admitted[port] = admit_new & (desc_port == 5'(port));
+      released[port] = release_valid & (release_port == 5'(port));
+      increment[port] = admitted[port] & ~released[port];
+      decrement[port] = released[port] & ~admitted[port];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
       if (rst) begin
         port_count[port] <= 8'd0;
-      end else if (admit_new && desc_port == 5'(port) && !(release_valid && release_port == 5'(port))) begin
+      end else if (increment[port]) begin
         port_count[port] <= port_count[port] + 8'd1;
-      end else if (release_valid && release_port == 5'(port) && !(admit_new && desc_port == 5'(port))) begin
+      end else if (decrement[port]) begin
         port_count[port] <= port_count[port] - 8'd1;
       end
     end
@@ -80,6 +96,26 @@ module lamoni_admit
         port_limit[port] <= 8'hFF;
       end else if (limit_write && command_index[4:0] == 5'(port)) begin
         port_limit[port] <= command_data;
+      end
+    end
+  end
+
+  // Compare each port's count with its limit for the next cycle
+  // The compares for a count that stays, rises or falls are made from registers, so the late
+  // admission decision only picks one. A limit write is a ring command, which admits no
+  // descriptor in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (rst) begin
+        port_full[port] <= 1'b0;
+      end else if (limit_write && command_index[4:0] == 5'(port)) begin
+        port_full[port] <= 8'(port_count[port] - 8'(released[port])) >= command_data;
+      end else if (increment[port]) begin
+        port_full[port] <= 8'(port_count[port] + 8'd1) >= port_limit[port];
+      end else if (decrement[port]) begin
+        port_full[port] <= 8'(port_count[port] - 8'd1) >= port_limit[port];
+      end else begin
+        port_full[port] <= port_count[port] >= port_limit[port];
       end
     end
   end

@@ -5,6 +5,7 @@ module lamoni_check
 (
   input  chain_entry_t     entry,
   input  logic             marked,
+  input  logic [6:0]       parity_errors,
   input  logic [7:0]       stack_len,
   input  logic [15:0]      inner,
   input  logic [3:0]       passes,
@@ -15,9 +16,11 @@ module lamoni_check
   output logic             frag,
   output logic [2:0]       cause,
   output logic [7:0]       new_stack_len,
+  output logic [7:0]       pushed_stack_len,
   output logic [6:0]       push_len
 );
 
+  logic        parity_fail;
   logic        bad_entry;
   logic [7:0]  stack_limit;
   logic [8:0]  stack_sum;
@@ -26,6 +29,9 @@ module lamoni_check
   logic [16:0] total;
   logic        mtu_fail;
   logic        pass_fail;
+
+  // Check the entry's byte parity
+  assign parity_fail = |parity_errors;
 
   // Check the entry against the layer
   assign bad_entry = (entry.layer_len > 7'(LAYER_BYTES))
@@ -46,13 +52,16 @@ module lamoni_check
   assign pass_fail = entry.next_valid & (passes >= pass_limit);
 
   // Take the first failing check
-  // A pass already marked in ADMIT or CHAIN keeps its own cause.
+  // A pass already marked in ADMIT keeps its own cause.
   always_comb begin
     drop = 1'b0;
     frag = 1'b0;
     cause = 3'd0;
     if (!marked) begin
-      if (bad_entry) begin
+      if (parity_fail) begin
+        drop = 1'b1;
+        cause = CAUSE_PARITY;
+      end else if (bad_entry) begin
         drop = 1'b1;
         cause = CAUSE_BAD_ENTRY;
       end else if (stack_fail) begin
@@ -71,7 +80,9 @@ module lamoni_check
   end
 
   // Push the layer only for a clean pass
+  // The pushed length is formed ahead of the checks, which then only pick it.
+  assign pushed_stack_len = stack_sum[7:0];
   assign push_len = (marked | drop | frag) ? 7'd0 : entry.layer_len;
-  assign new_stack_len = stack_len + {1'b0, push_len};
+  assign new_stack_len = (marked | drop | frag) ? stack_len : pushed_stack_len;
 
 endmodule

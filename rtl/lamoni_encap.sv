@@ -24,107 +24,112 @@ module lamoni_encap
   output logic [23:0]            scan_out
 );
 
-  logic                     core_reset;
-  logic                     hold;
-  logic                     advance;
+  logic                         core_reset;
+  logic                         hold;
+  logic                         advance;
 
-  logic                     desc_valid;
-  desc_t                    desc_head;
-  logic                     admit_head;
-  logic                     admit_command;
-  logic                     admit_new;
-  logic                     admit_drop;
-  logic [31:0]              admit_read_data;
+  logic                         desc_valid;
+  desc_t                        desc_head;
+  logic                         admit_head;
+  logic                         admit_command;
+  logic                         admit_new;
+  logic                         admit_drop;
+  logic [31:0]                  admit_read_data;
 
-  logic                     ring_req;
-  logic                     ring_req_seq;
-  logic                     ring_req_write;
-  logic [1:0]               ring_req_space;
-  logic [10:0]              ring_req_index;
-  logic [255:0]             ring_req_data;
-  logic                     ring_reset_flag;
-  logic                     ring_ack;
-  logic                     ring_ack_seq;
-  logic [255:0]             ring_ack_data;
-  logic                     core_reset_flag;
-  logic                     command_valid;
-  logic                     command_write;
-  logic [1:0]               command_space;
-  logic [10:0]              command_index;
-  logic [10:0]              register_index;
-  logic [255:0]             command_data;
-  logic                     command_take;
-  logic                     read_load;
-  logic [255:0]             read_data;
-  logic                     command_finish;
+  logic                         ring_req;
+  logic                         ring_req_seq;
+  logic                         ring_req_write;
+  logic [1:0]                   ring_req_space;
+  logic [10:0]                  ring_req_index;
+  logic [255:0]                 ring_req_data;
+  logic                         ring_reset_flag;
+  logic                         ring_ack;
+  logic                         ring_ack_seq;
+  logic [255:0]                 ring_ack_data;
+  logic                         core_reset_flag;
+  logic                         command_valid;
+  logic                         command_write;
+  logic [1:0]                   command_space;
+  logic [10:0]                  command_index;
+  logic [10:0]                  register_index;
+  logic [255:0]                 command_data;
+  logic                         command_take;
+  logic                         read_load;
+  logic [255:0]                 read_data;
+  logic                         command_finish;
 
-  logic                     chain_enable;
-  logic                     chain_write;
-  logic [10:0]              chain_address;
-  chain_entry_t             chain_entry;
-  logic                     parity_error;
+  logic                         chain_enable;
+  logic                         chain_write;
+  logic                         chain_lookup;
+  logic [10:0]                  chain_address;
+  chain_entry_t                 chain_entry;
+  logic [6:0]                   parity_errors;
+  logic                         lookup_valid;
+  logic [8:0]                   template_pointer;
 
-  logic                     template_enable;
-  logic                     template_write;
-  logic                     template_pair;
-  logic                     template_half;
-  logic [7:0]               template_address;
-  logic                     layer_load;
-  logic [511:0]             pair_data;
-  logic [LAYER_WIDTH-1:0]   template_layer;
+  logic                         template_command;
+  logic                         template_half;
+  logic                         layer_load;
+  logic [511:0]                 pair_data;
+  logic [LAYER_WIDTH-1:0]       template_layer;
 
-  logic [3:0][15:0]         mtu;
-  logic [7:0]               stack_budget;
-  logic [3:0]               pass_limit;
-  logic                     template_register_write;
-  logic                     exit_register_write;
-  logic [31:0]              template_read_data;
-  logic [31:0]              exit_read_data;
-  logic                     count_valid;
-  logic                     count_drop;
-  logic [2:0]               count_cause;
-  logic                     count_frag;
+  logic [3:0][15:0]             mtu;
+  logic [7:0]                   stack_budget;
+  logic [3:0]                   pass_limit;
+  logic                         template_register_write;
+  logic                         exit_register_write;
+  logic [31:0]                  template_read_data;
+  logic [31:0]                  exit_read_data;
+  logic                         count_valid;
+  logic                         count_drop;
+  logic [2:0]                   count_cause;
+  logic                         count_frag;
 
-  logic                     may_write;
-  logic                     will_write;
-  logic                     control_read;
-  slot_t                    control_read_slot;
-  slot_t                    write_slot;
-  logic                     head_read;
-  slot_t                    head_read_slot;
-  logic [CONTROL_WIDTH-1:0] control_write_data;
-  logic [CONTROL_WIDTH-1:0] control_read_data;
-  logic                     stack_read;
-  slot_t                    stack_read_slot;
-  logic                     stack_write;
-  slot_t                    stack_write_slot;
-  logic [STACK_WIDTH-1:0]   stack_bank0;
-  logic [STACK_WIDTH-1:0]   stack_bank1;
-  logic                     push_valid;
-  slot_t                    push_slot;
+  logic                         may_write;
+  logic                         will_write;
+  logic                         control_read;
+  slot_t                        control_read_slot;
+  logic                         write_bank;
+  logic [BUFFER_BANKS-1:0][5:0] write_index;
+  slot_t                        write_slot;
+  logic                         head_read;
+  slot_t                        head_read_slot;
+  logic [CONTROL_WIDTH-1:0]     control_write_data;
+  logic [CONTROL_WIDTH-1:0]     control_read_data;
+  logic                         stack_read;
+  slot_t                        stack_read_slot;
+  logic                         stack_write;
+  slot_t                        stack_write_slot;
+  logic [STACK_WIDTH-1:0]       stack_bank0;
+  logic [STACK_WIDTH-1:0]       stack_bank1;
+  logic                         push_valid;
+  slot_t                        push_slot;
 
-  logic                     fixup_load;
-  logic [6:0]               layer_len;
-  logic [15:0]              inner;
-  logic                     ip_en;
-  logic [5:0]               ip_off;
-  logic                     udp_en;
-  logic [5:0]               udp_off;
-  logic [LAYER_WIDTH-1:0]   fixup_layer;
+  logic                         fixup_load;
+  logic [6:0]                   layer_len;
+  logic [15:0]                  inner;
+  logic                         ip_en;
+  logic [5:0]                   ip_off;
+  logic [IP_POSITIONS-1:0]      ip_position;
+  logic                         udp_en;
+  logic [5:0]                   udp_off;
+  logic [LAYER_WIDTH-1:0]       fixup_layer;
 
-  logic                     shift1_load;
-  logic                     shift2_load;
-  logic [1:0]               stack_select;
-  logic [6:0]               push_len;
-  logic [STACK_WIDTH-1:0]   exit_stack;
+  logic                         select_load;
+  logic                         select_recirc;
+  logic                         select_bank;
+  logic [6:0]                   select_len;
+  logic                         shift1_load;
+  logic                         shift2_load;
+  logic [STACK_WIDTH-1:0]       exit_stack;
 
-  logic                     exit_finished;
-  logic                     exit_counted;
-  logic [4:0]               exit_port;
-  desc_t                    exit_desc;
-  logic                     next_finished;
-  logic                     release_valid;
-  logic [4:0]               release_port;
+  logic                         exit_finished;
+  logic                         exit_counted;
+  logic [4:0]                   exit_port;
+  desc_t                        exit_desc;
+  logic                         next_finished;
+  logic                         release_valid;
+  logic [4:0]                   release_port;
 
   // Register the core reset
   always_ff @(posedge clk) begin
@@ -189,6 +194,9 @@ module lamoni_encap
     .control_read_data      (control_read_data),
     .head_read_slot         (head_read_slot),
     .admit_read_data        (admit_read_data),
+    .head_read              (head_read),
+    .command_valid          (command_valid),
+    .desc_valid             (desc_valid),
     .command_write          (command_write),
     .command_space          (command_space),
     .command_index          (command_index),
@@ -198,14 +206,12 @@ module lamoni_encap
     .command_finish         (command_finish),
     .chain_enable           (chain_enable),
     .chain_write            (chain_write),
+    .chain_lookup           (chain_lookup),
     .chain_address          (chain_address),
     .chain_entry            (chain_entry),
-    .parity_error           (parity_error),
-    .template_enable        (template_enable),
-    .template_write         (template_write),
-    .template_pair          (template_pair),
+    .parity_errors          (parity_errors),
+    .template_command       (template_command),
     .template_half          (template_half),
-    .template_address       (template_address),
     .layer_load             (layer_load),
     .pair_data              (pair_data),
     .mtu                    (mtu),
@@ -229,17 +235,20 @@ module lamoni_encap
     .stack_write_slot       (stack_write_slot),
     .push_valid             (push_valid),
     .push_slot              (push_slot),
-    .fixup_load             (fixup_load),
     .layer_len              (layer_len),
     .inner                  (inner),
     .ip_en                  (ip_en),
     .ip_off                 (ip_off),
+    .ip_position            (ip_position),
     .udp_en                 (udp_en),
     .udp_off                (udp_off),
+    .fixup_load             (fixup_load),
+    .select_load            (select_load),
+    .select_recirc          (select_recirc),
+    .select_bank            (select_bank),
+    .select_len             (select_len),
     .shift1_load            (shift1_load),
     .shift2_load            (shift2_load),
-    .stack_select           (stack_select),
-    .push_len               (push_len),
     .exit_finished          (exit_finished),
     .exit_counted           (exit_counted),
     .exit_port              (exit_port),
@@ -249,32 +258,36 @@ module lamoni_encap
 
   // Read the chain table in ADMIT
   lamoni_chain u_chain (
-    .clk         (clk),
-    .rst         (core_reset),
-    .hold        (hold),
-    .enable      (chain_enable),
-    .write       (chain_write),
-    .address     (chain_address),
-    .write_data  (command_data[63:0]),
-    .entry       (chain_entry),
-    .parity_error(parity_error)
+    .clk             (clk),
+    .rst             (core_reset),
+    .hold            (hold),
+    .enable          (chain_enable),
+    .write           (chain_write),
+    .lookup          (chain_lookup),
+    .address         (chain_address),
+    .write_data      (command_data[63:0]),
+    .entry           (chain_entry),
+    .parity_errors   (parity_errors),
+    .lookup_valid    (lookup_valid),
+    .template_pointer(template_pointer)
   );
 
   // Read the template table in CHAIN
   lamoni_template u_template (
-    .clk       (clk),
-    .rst       (core_reset),
-    .hold      (hold),
-    .scan_en   (scan_en),
-    .enable    (template_enable),
-    .write     (template_write),
-    .pair      (template_pair),
-    .half      (template_half),
-    .address   (template_address),
-    .write_data(command_data),
-    .layer_load(layer_load),
-    .pair_data (pair_data),
-    .layer     (template_layer)
+    .clk           (clk),
+    .rst           (core_reset),
+    .hold          (hold),
+    .scan_en       (scan_en),
+    .lookup_valid  (lookup_valid),
+    .pointer       (template_pointer),
+    .command_enable(template_command),
+    .command_write (command_write),
+    .command_half  (template_half),
+    .command_index (command_index[8:0]),
+    .write_data    (command_data),
+    .layer_load    (layer_load),
+    .pair_data     (pair_data),
+    .layer         (template_layer)
   );
 
   // Keep limits and counters
@@ -308,58 +321,66 @@ module lamoni_encap
     .push_slot     (push_slot),
     .read_enable   (control_read),
     .read_slot     (control_read_slot),
+    .write_bank    (write_bank),
+    .write_index   (write_index),
     .write_slot    (write_slot),
     .head_read     (head_read),
     .head_read_slot(head_read_slot)
   );
 
   lamoni_recirc_buf u_recirc_buf (
-    .clk               (clk),
-    .rst               (core_reset),
-    .hold              (hold),
-    .control_read      (control_read),
-    .control_read_slot (control_read_slot),
-    .control_write     (will_write),
-    .control_write_slot(write_slot),
-    .control_write_data(control_write_data),
-    .control_select    (head_read_slot.bank),
-    .control_read_data (control_read_data),
-    .stack_read        (stack_read),
-    .stack_read_slot   (stack_read_slot),
-    .stack_write       (stack_write),
-    .stack_write_slot  (stack_write_slot),
-    .stack_write_data  (exit_stack),
-    .stack_bank0       (stack_bank0),
-    .stack_bank1       (stack_bank1)
+    .clk                (clk),
+    .rst                (core_reset),
+    .hold               (hold),
+    .control_read       (control_read),
+    .control_read_slot  (control_read_slot),
+    .control_write      (may_write),
+    .control_write_bank (write_bank),
+    .control_write_index(write_index),
+    .control_write_data (control_write_data),
+    .control_select     (head_read_slot.bank),
+    .control_read_data  (control_read_data),
+    .stack_read         (stack_read),
+    .stack_read_slot    (stack_read_slot),
+    .stack_write        (stack_write),
+    .stack_write_slot   (stack_write_slot),
+    .stack_write_data   (exit_stack),
+    .stack_bank0        (stack_bank0),
+    .stack_bank1        (stack_bank1)
   );
 
   // Insert the length fields and checksum
   lamoni_fixup u_fixup (
-    .clk        (clk),
-    .test_enable(scan_en),
-    .load       (fixup_load),
-    .layer_in   (template_layer),
-    .layer_len  (layer_len),
-    .inner      (inner),
-    .ip_en      (ip_en),
-    .ip_off     (ip_off),
-    .udp_en     (udp_en),
-    .udp_off    (udp_off),
-    .layer_out  (fixup_layer)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .prepare      (layer_load),
+    .template_data(pair_data[LAYER_WIDTH-1:0]),
+    .layer_len    (layer_len),
+    .inner        (inner),
+    .ip_en        (ip_en),
+    .ip_off       (ip_off),
+    .ip_position  (ip_position),
+    .udp_en       (udp_en),
+    .udp_off      (udp_off),
+    .load         (fixup_load),
+    .layer_in     (template_layer),
+    .layer_out    (fixup_layer)
   );
 
   // Push the layer onto the stack
   lamoni_shifter u_shifter (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .load1       (shift1_load),
-    .load2       (shift2_load),
-    .stack_select(stack_select),
-    .stack_bank0 (stack_bank0),
-    .stack_bank1 (stack_bank1),
-    .layer_in    (fixup_layer),
-    .push_len    (push_len),
-    .stack_out   (exit_stack)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .select_load(select_load),
+    .recirc     (select_recirc),
+    .old_bank   (select_bank),
+    .push_len   (select_len),
+    .load1      (shift1_load),
+    .load2      (shift2_load),
+    .stack_bank0(stack_bank0),
+    .stack_bank1(stack_bank1),
+    .layer_in   (fixup_layer),
+    .stack_out  (exit_stack)
   );
 
   // Hand finished packets to the deparser
@@ -407,7 +428,6 @@ module lamoni_encap
 
   lamoni_ring_cdc u_ring_cdc (
     .clk            (clk),
-    .rst            (rst),
     .core_reset     (core_reset),
     .req            (ring_req),
     .req_seq        (ring_req_seq),

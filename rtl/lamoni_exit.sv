@@ -22,7 +22,6 @@ module lamoni_exit
   output logic [DESC_WIDTH-1:0]  out_desc
 );
 
-  logic                   clear;
   logic                   push;
   logic                   pop;
   logic                   second_valid;
@@ -38,7 +37,6 @@ module lamoni_exit
   logic                   second_desc_clock;
 
   // Enter finished passes while the pipeline advances
-  assign clear = rst | core_reset;
   assign push = ~hold & exit_finished;
   assign pop = out_valid & out_ready;
   assign release_valid = push & exit_counted;
@@ -48,12 +46,19 @@ module lamoni_exit
   assign head_valid_next = second_valid | push | (out_valid & ~pop);
   assign second_valid_next = (second_valid & ~pop) | (push & out_valid & ~pop);
 
+  // Clear out_valid on the raw reset, one edge before the logic behind it is reset
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst || core_reset) begin
       out_valid <= 1'b0;
-      second_valid <= 1'b0;
     end else begin
       out_valid <= head_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      second_valid <= 1'b0;
+    end else begin
       second_valid <= second_valid_next;
     end
   end
@@ -62,7 +67,7 @@ module lamoni_exit
   // Register the hold from the buffer's next state. Only this flop and the entry enables
   // see out_ready.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (core_reset) begin
       hold <= 1'b0;
     end else begin
       hold <= second_valid_next & (hold ? exit_finished : next_finished);

@@ -16,6 +16,9 @@ module lamoni_pass_ctrl
   input  logic [CONTROL_WIDTH-1:0] control_read_data,
   input  slot_t                    head_read_slot,
   input  logic [31:0]              admit_read_data,
+  input  logic                     head_read,
+  input  logic                     command_valid,
+  input  logic                     desc_valid,
 
   input  logic                     command_write,
   input  logic [1:0]               command_space,
@@ -27,15 +30,13 @@ module lamoni_pass_ctrl
 
   output logic                     chain_enable,
   output logic                     chain_write,
+  output logic                     chain_lookup,
   output logic [10:0]              chain_address,
   input  chain_entry_t             chain_entry,
-  input  logic                     parity_error,
+  input  logic [6:0]               parity_errors,
 
-  output logic                     template_enable,
-  output logic                     template_write,
-  output logic                     template_pair,
+  output logic                     template_command,
   output logic                     template_half,
-  output logic [7:0]               template_address,
   output logic                     layer_load,
   input  logic [511:0]             pair_data,
 
@@ -62,18 +63,21 @@ module lamoni_pass_ctrl
   output logic                     push_valid,
   output slot_t                    push_slot,
 
-  output logic                     fixup_load,
   output logic [6:0]               layer_len,
   output logic [15:0]              inner,
   output logic                     ip_en,
   output logic [5:0]               ip_off,
+  output logic [IP_POSITIONS-1:0]  ip_position,
   output logic                     udp_en,
   output logic [5:0]               udp_off,
+  output logic                     fixup_load,
 
+  output logic                     select_load,
+  output logic                     select_recirc,
+  output logic                     select_bank,
+  output logic [6:0]               select_len,
   output logic                     shift1_load,
   output logic                     shift2_load,
-  output logic [1:0]               stack_select,
-  output logic [6:0]               push_len,
 
   output logic                     exit_finished,
   output logic                     exit_counted,
@@ -82,53 +86,54 @@ module lamoni_pass_ctrl
   output logic                     next_finished
 );
 
-  desc_t        control_word;
-  logic         admit_grant;
-  pass_t        admit_next;
-  logic         admit_valid;
-  pass_t        admit_pass;
-  logic         admit_clock;
+  desc_t                   control_word;
+  logic                    admit_grant;
+  pass_t                   admit_next;
+  logic                    admit_valid;
+  pass_t                   admit_pass;
+  logic                    admit_clock;
 
-  logic         chain_packet;
-  pass_t        chain_next;
-  logic         chain_valid;
-  pass_t        chain_pass;
-  chain_entry_t chain_stage_entry;
-  logic [15:0]  chain_inner;
-  logic         chain_clock;
+  logic                    chain_valid;
+  pass_t                   chain_pass;
+  chain_entry_t            chain_stage_entry;
+  logic [15:0]             chain_inner;
+  logic [6:0]              chain_parity_errors;
+  logic [IP_POSITIONS-1:0] chain_ip_position;
+  logic                    chain_clock;
 
-  logic         check_drop;
-  logic         check_frag;
-  logic [2:0]   check_cause;
-  logic [7:0]   new_stack_len;
-  logic [6:0]   check_push_len;
-  logic         template_packet;
-  desc_t        control_next;
-  pass_t        template_next;
-  logic         template_valid;
-  pass_t        template_pass;
-  logic [6:0]   template_push_len;
-  logic         template_clock;
+  logic                    check_drop;
+  logic                    check_frag;
+  logic [2:0]              check_cause;
+  logic [7:0]              new_stack_len;
+  logic [7:0]              pushed_stack_len;
+  logic [6:0]              check_push_len;
+  logic                    template_packet;
+  desc_t                   control_next;
+  pass_t                   template_next;
+  logic                    template_valid;
+  pass_t                   template_pass;
+  logic [6:0]              template_push_len;
+  logic                    template_clock;
 
-  logic         fixup_valid;
-  pass_t        fixup_pass;
-  logic         fixup_clock;
+  logic                    fixup_valid;
+  pass_t                   fixup_pass;
+  logic                    fixup_clock;
 
-  logic         shift1_valid;
-  pass_t        shift1_pass;
-  logic         shift1_clock;
+  logic                    shift1_valid;
+  pass_t                   shift1_pass;
+  logic                    shift1_clock;
 
-  logic         shift2_valid;
-  pass_t        shift2_pass;
-  logic         shift2_clock;
+  logic                    shift2_valid;
+  pass_t                   shift2_pass;
+  logic                    shift2_clock;
 
-  logic         admit_read;
-  logic         chain_read;
-  logic         template_read;
-  logic         template_table_read;
-  logic         exit_read;
-  logic         exit_register;
-  logic         template_space;
+  logic                    admit_read;
+  logic                    chain_read;
+  logic                    template_read;
+  logic                    template_table_read;
+  logic                    exit_read;
+  logic                    exit_register;
+  logic                    template_space;
 
   // Advance the stage valids
   always_ff @(posedge clk) begin
@@ -192,38 +197,28 @@ module lamoni_pass_ctrl
   end
 
   // Address the chain table in ADMIT
+  // Read for the candidate that would win, before the port limit, the credits and the hold
+  // are known. A read whose pass is not admitted is never used.
   assign command_take = admit_command;
-  assign chain_enable = admit_head | admit_new | (admit_command & (command_space == SPACE_CHAIN));
+  assign chain_enable = head_read | (command_valid ? command_space == SPACE_CHAIN : desc_valid);
   assign chain_write = admit_command & command_write & (command_space == SPACE_CHAIN);
+  assign chain_lookup = head_read | ~command_valid;
 
   always_comb begin
-    if (admit_head) begin
+    if (head_read) begin
       chain_address = control_word.entry;
-    end else if (admit_command) begin
+    end else if (command_valid) begin
       chain_address = command_index;
     end else begin
       chain_address = desc_head.entry;
     end
   end
 
-  // Address the template table from the selected entry
+  // Serve a ring command at the template table
+  // A lookup addresses the template straight from the chain entry in lamoni_template.
   assign template_space = (command_space == SPACE_TEMPLATE_LOW) | (command_space == SPACE_TEMPLATE_HIGH);
-  assign chain_packet = admit_valid & ~admit_pass.command & ~admit_pass.drop;
-  assign template_enable = chain_packet | (admit_valid & admit_pass.command & template_space);
-  assign template_write = admit_pass.command & command_write;
-  assign template_pair = admit_pass.command ? command_index[8] : chain_entry.template_pointer[8];
+  assign template_command = admit_valid & admit_pass.command & template_space;
   assign template_half = command_space == SPACE_TEMPLATE_HIGH;
-  assign template_address = admit_pass.command ? command_index[7:0] : chain_entry.template_pointer[7:0];
-
-  // Mark a parity error in CHAIN
-  always_comb begin
-    chain_next = admit_pass;
-    if (chain_packet && parity_error) begin
-      chain_next.drop = 1'b1;
-      chain_next.cause = CAUSE_PARITY;
-      chain_next.finished = 1'b1;
-    end
-  end
 
   lamoni_clock_gate u_chain_gate (
     .clk        (clk),
@@ -232,32 +227,40 @@ module lamoni_pass_ctrl
     .gated_clk  (chain_clock)
   );
 
+  // Register the entry, its byte parity and its IPv4 header position in CHAIN
   always_ff @(posedge chain_clock) begin
-    chain_pass <= chain_next;
+    chain_pass <= admit_pass;
     chain_stage_entry <= chain_entry;
+    chain_parity_errors <= parity_errors;
     chain_inner <= {2'b00, admit_pass.pkt_len} + {8'd0, admit_pass.stack_len};
+    for (int offset = 0; offset < IP_POSITIONS; offset++) begin
+      chain_ip_position[offset] <= chain_entry.ip_off == 6'(offset);
+    end
   end
 
   // Run the checks in TEMPLATE
   lamoni_check u_check (
-    .entry        (chain_stage_entry),
-    .marked       (chain_pass.drop),
-    .stack_len    (chain_pass.stack_len),
-    .inner        (chain_inner),
-    .passes       (chain_pass.passes),
-    .stack_budget (stack_budget),
-    .mtu          (mtu),
-    .pass_limit   (pass_limit),
-    .drop         (check_drop),
-    .frag         (check_frag),
-    .cause        (check_cause),
-    .new_stack_len(new_stack_len),
-    .push_len     (check_push_len)
+    .entry           (chain_stage_entry),
+    .marked          (chain_pass.drop),
+    .parity_errors   (chain_parity_errors),
+    .stack_len       (chain_pass.stack_len),
+    .inner           (chain_inner),
+    .passes          (chain_pass.passes),
+    .stack_budget    (stack_budget),
+    .mtu             (mtu),
+    .pass_limit      (pass_limit),
+    .drop            (check_drop),
+    .frag            (check_frag),
+    .cause           (check_cause),
+    .new_stack_len   (new_stack_len),
+    .pushed_stack_len(pushed_stack_len),
+    .push_len        (check_push_len)
   );
 
-  // Write the control word of a continuing pass
-  // Base the head read decision on may_write, to keep the checks out of its path. A pass
-  // that the checks then drop costs at most one unread head.
+  // Write the control word of a pass that may continue
+  // The write and the head read decision use may_write, which keeps the checks out of the
+  // control macro's inputs. Only will_write takes the slot, so a pass that the checks end
+  // leaves a stale word in a free slot and costs at most one unread head.
   assign template_packet = chain_valid & ~chain_pass.command;
   assign may_write = template_packet & ~chain_pass.drop & chain_stage_entry.next_valid;
   assign will_write = may_write & ~check_drop & ~check_frag;
@@ -269,7 +272,7 @@ module lamoni_pass_ctrl
     control_next.pkt_len = chain_pass.pkt_len;
     control_next.port = chain_pass.port;
     control_next.entry = chain_stage_entry.next;
-    control_next.stack_len = new_stack_len;
+    control_next.stack_len = pushed_stack_len;
     control_next.passes = chain_pass.passes;
   end
 
@@ -298,18 +301,27 @@ module lamoni_pass_ctrl
   always_ff @(posedge template_clock) begin
     template_pass <= template_next;
     template_push_len <= check_push_len;
-    layer_len <= chain_stage_entry.layer_len;
-    inner <= chain_inner;
-    ip_en <= chain_stage_entry.ip_en;
-    ip_off <= chain_stage_entry.ip_off;
-    udp_en <= chain_stage_entry.udp_en;
-    udp_off <= chain_stage_entry.udp_off;
   end
+
+  // Prepare the fix-up from the entry in TEMPLATE
+  assign layer_len = chain_stage_entry.layer_len;
+  assign inner = chain_inner;
+  assign ip_en = chain_stage_entry.ip_en;
+  assign ip_off = chain_stage_entry.ip_off;
+  assign ip_position = chain_ip_position;
+  assign udp_en = chain_stage_entry.udp_en;
+  assign udp_off = chain_stage_entry.udp_off;
 
   // Read the old stack of a recirculating pass in FIXUP
   assign fixup_load = advance & template_valid & ~template_pass.command;
   assign stack_read = template_valid & ~template_pass.command & template_pass.recirc;
   assign stack_read_slot = template_pass.old_slot;
+
+  // Set up the shifter's selects in FIXUP
+  assign select_load = advance & template_valid;
+  assign select_recirc = template_pass.recirc;
+  assign select_bank = template_pass.old_slot.bank;
+  assign select_len = template_push_len;
 
   lamoni_clock_gate u_fixup_gate (
     .clk        (clk),
@@ -320,14 +332,6 @@ module lamoni_pass_ctrl
 
   always_ff @(posedge fixup_clock) begin
     fixup_pass <= template_pass;
-    push_len <= template_push_len;
-    if (!template_pass.recirc) begin
-      stack_select <= 2'd0;
-    end else if (template_pass.old_slot.bank) begin
-      stack_select <= 2'd2;
-    end else begin
-      stack_select <= 2'd1;
-    end
   end
 
   // Carry the pass through SHIFT1 and SHIFT2

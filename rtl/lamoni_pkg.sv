@@ -7,6 +7,9 @@ package lamoni_pkg;
   localparam int LAYER_WIDTH = 8 * LAYER_BYTES;
   localparam int LAYER_COLUMNS = (LAYER_BYTES + 31) / 32;
 
+  // IPv4 header offsets whose total length field starts inside the layer
+  localparam int IP_POSITIONS = LAYER_BYTES - 2;
+
   // Stack and descriptor
   localparam int STACK_BYTES = 128;
   localparam int STACK_WIDTH = 8 * STACK_BYTES;

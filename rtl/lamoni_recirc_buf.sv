@@ -3,23 +3,24 @@
 module lamoni_recirc_buf
   import lamoni_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic                     hold,
-  input  logic                     control_read,
-  input  slot_t                    control_read_slot,
-  input  logic                     control_write,
-  input  slot_t                    control_write_slot,
-  input  logic [CONTROL_WIDTH-1:0] control_write_data,
-  input  logic                     control_select,
-  output logic [CONTROL_WIDTH-1:0] control_read_data,
-  input  logic                     stack_read,
-  input  slot_t                    stack_read_slot,
-  input  logic                     stack_write,
-  input  slot_t                    stack_write_slot,
-  input  logic [STACK_WIDTH-1:0]   stack_write_data,
-  output logic [STACK_WIDTH-1:0]   stack_bank0,
-  output logic [STACK_WIDTH-1:0]   stack_bank1
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         hold,
+  input  logic                         control_read,
+  input  slot_t                        control_read_slot,
+  input  logic                         control_write,
+  input  logic                         control_write_bank,
+  input  logic [BUFFER_BANKS-1:0][5:0] control_write_index,
+  input  logic [CONTROL_WIDTH-1:0]     control_write_data,
+  input  logic                         control_select,
+  output logic [CONTROL_WIDTH-1:0]     control_read_data,
+  input  logic                         stack_read,
+  input  slot_t                        stack_read_slot,
+  input  logic                         stack_write,
+  input  slot_t                        stack_write_slot,
+  input  logic [STACK_WIDTH-1:0]       stack_write_data,
+  output logic [STACK_WIDTH-1:0]       stack_bank0,
+  output logic [STACK_WIDTH-1:0]       stack_bank1
 );
 
   logic [BUFFER_BANKS-1:0][CONTROL_WIDTH-1:0] control_data;
@@ -34,9 +35,10 @@ module lamoni_recirc_buf
     logic [5:0] stack_address;
 
     // Steer the control access
+    // A write goes to the bank's own pre-allocated slot, so no slot mux sits in its path.
     assign control_read_here = control_read & (control_read_slot.bank == bank[0]);
-    assign control_write_here = control_write & (control_write_slot.bank == bank[0]);
-    assign control_address = control_write_here ? control_write_slot.index : control_read_slot.index;
+    assign control_write_here = control_write & (control_write_bank == bank[0]);
+    assign control_address = control_write_here ? control_write_index[bank] : control_read_slot.index;
 
     lamoni_sram_64x256 u_control (
       .clk       (clk),

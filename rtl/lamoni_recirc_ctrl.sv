@@ -3,65 +3,71 @@
 module lamoni_recirc_ctrl
   import lamoni_pkg::*;
 (
-  input  logic  clk,
-  input  logic  rst,
-  input  logic  advance,
-  input  logic  command_valid,
-  input  logic  may_write,
-  input  logic  will_write,
-  input  logic  push_valid,
-  input  slot_t push_slot,
-  output logic  read_enable,
-  output slot_t read_slot,
-  output slot_t write_slot,
-  output logic  head_read,
-  output slot_t head_read_slot
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         advance,
+  input  logic                         command_valid,
+  input  logic                         may_write,
+  input  logic                         will_write,
+  input  logic                         push_valid,
+  input  slot_t                        push_slot,
+  output logic                         read_enable,
+  output slot_t                        read_slot,
+  output logic                         write_bank,
+  output logic [BUFFER_BANKS-1:0][5:0] write_index,
+  output slot_t                        write_slot,
+  output logic                         head_read,
+  output slot_t                        head_read_slot
 );
 
   localparam int POINTER_BITS = $clog2(BUFFER_SLOTS);
 
-  slot_t                              queue [BUFFER_SLOTS];
-  logic [POINTER_BITS-1:0]            write_pointer;
-  logic [POINTER_BITS-1:0]            read_pointer;
-  logic [POINTER_BITS:0]              queue_count;
-  logic                               queue_empty;
-  logic                               head_valid;
-  slot_t                              head_slot;
-  logic                               pop;
-  logic                               take;
-  logic                               queue_write;
-  logic                               queue_read;
+  slot_t                                   queue [BUFFER_SLOTS];
+  logic [POINTER_BITS-1:0]                 write_pointer;
+  logic [POINTER_BITS-1:0]                 read_pointer;
+  logic [POINTER_BITS:0]                   queue_count;
+  logic                                    queue_empty;
+  logic                                    head_valid;
+  slot_t                                   head_slot;
+  logic                                    pop;
+  logic                                    take;
+  logic                                    queue_write;
+  logic                                    queue_read;
   logic [BUFFER_BANKS-1:0][BANK_SLOTS-1:0] free_map;
-  logic [BUFFER_BANKS-1:0][6:0]       free_count;
-  logic [BUFFER_BANKS-1:0][5:0]       first_free;
-  logic                               opposite_free;
-  logic                               write_bank;
-  logic                               allocate;
-  logic                               release_slot;
+  logic [BUFFER_BANKS-1:0][6:0]            free_count;
+  logic [BUFFER_BANKS-1:0][5:0]            next_free;
+  logic [BUFFER_BANKS-1:0]                 has_free;
+  logic                                    more_free;
+  logic                                    opposite_free;
+  logic                                    allocate;
+  logic                                    release_slot;
+  logic [BUFFER_BANKS-1:0][BANK_SLOTS-1:0] released_map;
+  logic [BUFFER_BANKS-1:0][BANK_SLOTS-1:0] allocated_map;
+  logic [BUFFER_BANKS-1:0][6:0]            released_count;
+  logic [BUFFER_BANKS-1:0]                 release_here;
+  logic [BUFFER_BANKS-1:0]                 allocate_here;
 
-  // Find the lowest free slot of each bank
-  always_comb begin
-    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
-      first_free[bank] = 6'd0;
-      for (int slot = BANK_SLOTS - 1; slot >= 0; slot--) begin
-        if (free_map[bank][slot]) begin
-          first_free[bank] = 6'(slot);
-        end
+  function automatic logic [5:0] lowest_free(input logic [BANK_SLOTS-1:0] map);
+    lowest_free = 6'd0;
+    for (int slot = BANK_SLOTS - 1; slot >= 0; slot--) begin
+      if (map[slot]) begin
+        lowest_free = 6'(slot);
       end
     end
-  end
+  endfunction
 
   // Decide the head read
   // Leave the head unread when a pass in TEMPLATE may write and the other bank is full. The
   // write then goes to the head's bank.
-  assign opposite_free = head_slot.bank ? (free_count[0] != 7'd0) : (free_count[1] != 7'd0);
+  assign opposite_free = head_slot.bank ? has_free[0] : has_free[1];
   assign read_enable = head_valid & ~command_valid & ~(may_write & ~opposite_free);
   assign read_slot = head_slot;
 
-  // Choose the write bank
-  assign write_bank = read_enable ? ~head_slot.bank : (free_count[1] > free_count[0]);
+  // Choose the write bank and its slot, taken from registers
+  assign write_bank = read_enable ? ~head_slot.bank : more_free;
+  assign write_index = next_free;
   assign write_slot.bank = write_bank;
-  assign write_slot.index = first_free[write_bank];
+  assign write_slot.index = next_free[write_bank];
 
   // Register the head read for ADMIT
   always_ff @(posedge clk) begin
@@ -75,29 +81,55 @@ module lamoni_recirc_ctrl
   end
 
   // Update the slot maps
-  // The old slot is freed when its pass is admitted, one cycle after its control read.
+  // The old slot is freed when its pass is admitted, one cycle after its control read. The
+  // next free slot of each bank is found here for the next cycle, from the maps with and
+  // without this cycle's allocation, so the late allocation only picks between them.
   assign allocate = advance & will_write;
   assign release_slot = advance & head_read;
+
+  always_comb begin
+    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
+      release_here[bank] = release_slot & (head_read_slot.bank == bank[0]);
+      allocate_here[bank] = allocate & (write_bank == bank[0]);
+      released_map[bank] = free_map[bank];
+      if (release_here[bank]) begin
+        released_map[bank][head_read_slot.index] = 1'b1;
+      end
+      allocated_map[bank] = released_map[bank];
+      allocated_map[bank][next_free[bank]] = 1'b0;
+      released_count[bank] = free_count[bank] + 7'(release_here[bank]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
       for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
         free_count[bank] <= 7'(BANK_SLOTS);
+        next_free[bank] <= 6'd0;
+        has_free[bank] <= 1'b1;
       end
+      more_free <= 1'b0;
     end else begin
       for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
-        if (allocate && write_bank == bank[0]) begin
-          free_map[bank][write_slot.index] <= 1'b0;
+        if (allocate_here[bank]) begin
+          free_map[bank] <= allocated_map[bank];
+          free_count[bank] <= released_count[bank] - 7'd1;
+          next_free[bank] <= lowest_free(allocated_map[bank]);
+          has_free[bank] <= released_count[bank] != 7'd1;
+        end else begin
+          free_map[bank] <= released_map[bank];
+          free_count[bank] <= released_count[bank];
+          next_free[bank] <= lowest_free(released_map[bank]);
+          has_free[bank] <= released_count[bank] != 7'd0;
         end
-        if (release_slot && head_read_slot.bank == bank[0]) begin
-          free_map[bank][head_read_slot.index] <= 1'b1;
-        end
-        if (allocate && write_bank == bank[0] && !(release_slot && head_read_slot.bank == bank[0])) begin
-          free_count[bank] <= free_count[bank] - 7'd1;
-        end else if (release_slot && head_read_slot.bank == bank[0] && !(allocate && write_bank == bank[0])) begin
-          free_count[bank] <= free_count[bank] + 7'd1;
-        end
+      end
+      if (allocate_here[0]) begin
+        more_free <= released_count[1] > 7'(released_count[0] - 7'd1);
+      end else if (allocate_here[1]) begin
+        more_free <= 7'(released_count[1] - 7'd1) > released_count[0];
+      end else begin
+        more_free <= released_count[1] > released_count[0];
       end
     end
   end

@@ -2,7 +2,6 @@
 
 module lamoni_ring_cdc (
   input  logic         clk,
-  input  logic         rst,
   input  logic         core_reset,
   input  logic         req,
   input  logic         req_seq,
@@ -110,7 +109,7 @@ module lamoni_ring_cdc (
 
   // Stretch the core reset so that the ring side sees even a one-cycle pulse
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (core_reset) begin
       stretch <= 5'd31;
       core_reset_flag <= 1'b1;
     end else if (stretch != 5'd0) begin

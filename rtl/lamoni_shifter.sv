@@ -5,55 +5,75 @@ module lamoni_shifter
 (
   input  logic                     clk,
   input  logic                     test_enable,
+  input  logic                     select_load,
+  input  logic                     recirc,
+  input  logic                     old_bank,
+  input  logic [6:0]               push_len,
   input  logic                     load1,
   input  logic                     load2,
-  input  logic [1:0]               stack_select,
   input  logic [1023:0]            stack_bank0,
   input  logic [1023:0]            stack_bank1,
   input  logic [8*LAYER_BYTES-1:0] layer_in,
-  input  logic [6:0]               push_len,
   output logic [1023:0]            stack_out
 );
 
-  logic [1023:0] old_stack;
-  logic [1023:0] fine_shifted;
-  logic [1023:0] shift1_stack;
+  // Steps of 8 bytes that a layer of at most LAYER_BYTES can take
+  localparam int COARSE_STEPS = LAYER_BYTES / 8 + 1;
+
+  logic                     select_clk;
+  logic [6:0]               select_len;
+  logic [1023:0]            old_stack;
+  logic [1023:0]            shift1_stack;
+  logic [1023:0]            coarse_shifted;
+  logic [1023:0]            merged;
   logic [8*LAYER_BYTES-1:0] shift1_layer;
-  logic [6:0] shift1_len;
-  logic [1023:0] coarse_shifted;
-  logic [1023:0] merged;
   logic [STACK_COLUMNS-1:0] shift1_clk;
   logic [STACK_COLUMNS-1:0] shift2_clk;
 
-  // Select the old stack
-  always_comb begin
-    case (stack_select)
-      2'd1: old_stack = stack_bank0;
-      2'd2: old_stack = stack_bank1;
-      default: old_stack = '0;
-    endcase
+  // Register the SHIFT1 selects in FIXUP
+  lamoni_clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (select_load),
+    .test_enable(test_enable),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_len <= push_len;
   end
 
-  // Shift by the length modulo 8 bytes
-  assign fine_shifted = old_stack << (8 * push_len[2:0]);
+  // Shift and register each 32-byte column
+  // Every column has its own one-hot copies of the bank select and the shift amounts, so
+  // that no flop drives more than one column's selects. The keep attribute stops synthesis
+  // from merging the copies.
+  for (genvar c = 0; c < STACK_COLUMNS; c++) begin : g_column
+    logic [1:0]              bank_select;
+    logic [7:0]              fine_select;
+    logic [COARSE_STEPS-1:0] coarse_select;
+    logic [255:0]            fine_column;
+    logic [255:0]            coarse_column;
+    logic [255:0]            shift1_q;
+    logic [255:0]            shift2_q;
 
-  // Shift by the rest of the length
-  assign coarse_shifted = shift1_stack << (64 * shift1_len[6:3]);
-
-  // Merge the layer in front
-  always_comb begin
-    merged = coarse_shifted;
-    for (int b = 0; b < LAYER_BYTES; b++) begin
-      if (7'(b) < shift1_len) begin
-        merged[8*b +: 8] = shift1_layer[8*b +: 8];
+    (* keep *)
+    always_ff @(posedge select_clk) begin
+      bank_select <= {recirc & old_bank, recirc & ~old_bank};
+      for (int step = 0; step < 8; step++) begin
+        fine_select[step] <= push_len[2:0] == 3'(step);
       end
     end
-  end
 
-  // Register SHIFT1 and SHIFT2, one clock gate per 32-byte column
-  for (genvar c = 0; c < STACK_COLUMNS; c++) begin : g_column
-    logic [255:0] shift1_q;
-    logic [255:0] shift2_q;
+    // Select the old stack of this column's macros
+    assign old_stack[256*c +: 256] = (stack_bank0[256*c +: 256] & {256{bank_select[0]}})
+                                   | (stack_bank1[256*c +: 256] & {256{bank_select[1]}});
+
+    // Shift by the length modulo 8 bytes
+    always_comb begin
+      fine_column = '0;
+      for (int step = 0; step < 8; step++) begin
+        fine_column |= 256'((old_stack << (8 * step)) >> (256 * c)) & {256{fine_select[step]}};
+      end
+    end
 
     lamoni_clock_gate u_gate1 (
       .clk(clk),
@@ -70,33 +90,61 @@ module lamoni_shifter
     );
 
     always_ff @(posedge shift1_clk[c]) begin
-      shift1_q <= fine_shifted[256*c +: 256];
+      shift1_q <= fine_column;
     end
+
+    (* keep *)
+    always_ff @(posedge shift1_clk[c]) begin
+      for (int step = 0; step < COARSE_STEPS; step++) begin
+        coarse_select[step] <= select_len[6:3] == 4'(step);
+      end
+    end
+
+    assign shift1_stack[256*c +: 256] = shift1_q;
+
+    // Shift by the rest of the length
+    always_comb begin
+      coarse_column = '0;
+      for (int step = 0; step < COARSE_STEPS; step++) begin
+        coarse_column |= 256'((shift1_stack << (64 * step)) >> (256 * c)) & {256{coarse_select[step]}};
+      end
+    end
+
+    assign coarse_shifted[256*c +: 256] = coarse_column;
 
     always_ff @(posedge shift2_clk[c]) begin
       shift2_q <= merged[256*c +: 256];
     end
 
-    assign shift1_stack[256*c +: 256] = shift1_q;
     assign stack_out[256*c +: 256] = shift2_q;
   end
 
-  // Carry the layer and its length in the columns that hold those bytes
+  // Carry the layer and merge it in front
   for (genvar c = 0; c < LAYER_COLUMNS; c++) begin : g_layer
     localparam int FIRST = 32 * c;
     localparam int BYTES = (LAYER_BYTES - FIRST < 32) ? LAYER_BYTES - FIRST : 32;
 
     logic [8*BYTES-1:0] layer_q;
+    logic [6:0]         merge_len;
 
     always_ff @(posedge shift1_clk[c]) begin
       layer_q <= layer_in[8*FIRST +: 8*BYTES];
     end
 
+    (* keep *)
+    always_ff @(posedge shift1_clk[c]) begin
+      merge_len <= select_len;
+    end
+
     assign shift1_layer[8*FIRST +: 8*BYTES] = layer_q;
+
+    always_comb begin
+      for (int b = FIRST; b < FIRST + BYTES; b++) begin
+        merged[8*b +: 8] = (7'(b) < merge_len) ? shift1_layer[8*b +: 8] : coarse_shifted[8*b +: 8];
+      end
+    end
   end
 
-  always_ff @(posedge shift1_clk[0]) begin
-    shift1_len <= push_len;
-  end
+  assign merged[1023:8*LAYER_BYTES] = coarse_shifted[1023:8*LAYER_BYTES];
 
 endmodule
