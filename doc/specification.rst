@@ -133,12 +133,12 @@ The current value and the counts behind it are in the runs table.
 
 The flip-flops come mainly from five wide registers: TEMPLATE and FIXUP (the layer, 8 x
 ``LAYER_BYTES`` bits each), SHIFT1 (1,024 stack bits and the layer), SHIFT2 (1,024) and the
-two-entry output buffer (2 x 1,152). With ``LAYER_BYTES`` at 64 these are about 5,900 flip-flops,
-and control, admission, the queues and the core side of the ring add about 4,000. Scan allows 24
+two-entry output buffer (2 x 1,152). With ``LAYER_BYTES`` at 40 these are about 5,300 flip-flops,
+and control, admission, the queues and the core side of the ring add about 3,800. Scan allows 24
 chains of 500. Chains do not mix clocks, so one chain takes the ring clock's flip-flops and 23
-take the core's, which leaves 11,500 places for about 9,900 core flip-flops. The ring node's 256-bit
-data register serves both the command and the read data, which keeps the ring side near 350
-flip-flops, within its one chain. The measured counts are in the runs table.
+take the core's, which leaves 11,500 places. Synthesis at ``LAYER_BYTES`` 40 gives 9,113 core
+flip-flops (about 396 per chain) and 353 on the ring clock. The ring node's 256-bit data register
+serves both the command and the read data, which keeps the ring side within its one chain.
 
 Clocks
 ------
