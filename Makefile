@@ -21,8 +21,8 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # Constraints and taps on the placed database
-early: build/pnr/3_place.odb
-	signoff run $(CONFIG) --early build/pnr/3_place.odb -j $(JOBS) --out build/signoff/early
+early: build/pnr/7_global_place.odb
+	signoff run $(CONFIG) --early build/pnr/7_global_place.odb -j $(JOBS) --out build/signoff/early
 
 # Four-state reset simulation of the synthesized netlist, and its failing case
 fourstate: build/synth/synth.done
