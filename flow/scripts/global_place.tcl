@@ -57,13 +57,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-# Free the scan enable while placing, because the timing-driven repair skips
-# a net held constant and would leave its 9,000 pins on one net.
-unset_case_analysis [get_ports scan_en]
-
-# Place, stopping at place_overflow
-global_placement -timing_driven -routability_driven -density $place_density \
-    -overflow $place_overflow
+# Place for wire length and routability only, stopping at place_overflow
+# Timing-driven placement with this netlist's ideal-clock misses pulled the placement apart
+# (4.7 m of HPWL against 1.3 m without it) and overflowed global routing, so timing is left to
+# the repair in the next stage.
+global_placement -routability_driven -density $place_density -overflow $place_overflow
 
 # Report
 estimate_parasitics -placement

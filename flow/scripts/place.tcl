@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set reports [file join [env_value PNR_DIR] reports]
 file mkdir $reports
 
-# Read constraints and parasitics settings
+# Read constraints and wire parasitics
 read_sdc [env_value PNR_SDC]
 source [file join [env_value PNR_PLATFORM_DIR] setRC.tcl]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -53,7 +53,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
 puts [format "Worst setup slack: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts [format "Total negative slack: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
-# Summarize the 20 worst paths by the units at their ends
+# Summarize the 20 worst paths of each group by the units at their ends
 proc unit_of {pin} {
     set name [get_full_name $pin]
     if {[regexp {^([^./]+)[./]} $name -> unit]} { return [regsub {\\?\[\d+\\?\]} $unit ""] }
@@ -85,12 +85,10 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        continue
     }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ne "CORE_WELLTAP"} { incr cells }
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
