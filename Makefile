@@ -9,6 +9,7 @@ all: place
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/post.mk
 
 # Testbench, mutants and coverage on the RTL
 bench:
@@ -39,3 +40,8 @@ signoff: final
 
 clean:
 	rm -rf build/*
+
+# README picture of the placed layout
+picture: build/pnr/8_place.odb
+	PICTURE_ODB=build/pnr/8_place.odb PICTURE_PNG=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl

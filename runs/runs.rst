@@ -37,3 +37,33 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - \-
      - 7,330
      - :doc:`001-trial-synthesis`
+   * - 002
+     - de882df
+     - Placement and setup repair
+     - -258.6
+     - -171.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`002-first-placement`
+   * - 004
+     - c1ba496, flow 47619cb
+     - Placement (timing-driven)
+     - -812.7
+     - -1,287.8
+     - \-
+     - 2,381,080 (estimate)
+     - \-
+     - \-
+     - :doc:`004-placement-spread`
+   * - 005
+     - c1ba496, flow 2ce13ed
+     - Placement and setup repair
+     - 0.0
+     - 0
+     - \-
+     - 320 (estimate)
+     - \-
+     - 9,876
+     - :doc:`005-placement`
