@@ -1,0 +1,79 @@
+# Physical flow from the placed database to the final views
+
+PNR_FAST_CELL_LIBS ?= $(sort $(wildcard build/celllist/*FF*.lib))
+PNR_FAST_LIBS ?= $(PNR_FAST_CELL_LIBS) $(PNR_MACROS:%=$(PNR_PLATFORM_DIR)/lib/NLDM/%.lib)
+PNR_GDS ?= $(foreach vt,R L SL,$(PNR_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PNR_TIMING = $(PNR_LIBS) $(PNR_FAST_LIBS) $(PNR_SDC) $(PNR_SIGNOFF_SDC)
+CLOCK_REPORT_ODB ?= $(PNR_DIR)/10_cts.odb
+
+export PNR_FAST_LIBS
+
+$(eval $(call pnr_stage,scan_stitch,9_scan,$(PNR_DIR)/8_place.odb))
+$(eval $(call pnr_stage,cts,10_cts,$(PNR_DIR)/9_scan.odb $(PNR_TIMING)))
+$(eval $(call pnr_stage,route,11_route,$(PNR_DIR)/10_cts.odb $(PNR_TIMING)))
+$(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_route.odb))
+
+# KLayout finds the LEF files relative to the DEF's folder, and a DEF streamed from
+# another folder loses its vias with only a warning, so the technology file is made there.
+$(PNR_DIR)/klayout.lyt: $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(PNR_LEFS) --reference-dir $(PNR_DIR)
+
+# Stream the GDS with the kit's layer map; the SRAMs have no layout and stay empty.
+# KLayout warns of the DEF's unit against its own 0.25 nm grid, which holds every DEF
+# coordinate, so only other warnings stop the build.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/12_final.odb $(PNR_DIR)/klayout.lyt $(PNR_GDS)
+	@echo "pnr: streaming $@"
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lamoni_encap \
+	    -rd in_def=$(PNR_DIR)/final.def -rd in_files="$(PNR_GDS)" -rd seal_file= \
+	    -rd out_file=$@.new -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/gds.log; echo "pnr: GDS streaming failed"; exit 1; }
+	@if grep -i "warn" $(PNR_DIR)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then \
+	    echo "pnr: GDS streaming gave warnings, see $(PNR_DIR)/logs/gds.log"; exit 1; fi
+	mv $@.new $@
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/12_final.odb
+	cp $< $@
+
+final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
+
+# Clock skew and insertion at both corners, one corner a session
+clock-report: $(CLOCK_REPORT_ODB)
+	@mkdir -p $(PNR_DIR)/reports
+	@for corner in slow fast; do \
+	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_CORNER=$$corner \
+	        $(PNR_OPENROAD) scripts/clock_report.tcl > $(PNR_DIR)/reports/clock_$$corner.log 2>&1 \
+	        || { tail -5 $(PNR_DIR)/reports/clock_$$corner.log; exit 1; }; \
+	    sed -n '/^Clock arrival/,$$p' $(PNR_DIR)/reports/clock_$$corner.log | tee $(PNR_DIR)/reports/clock_$$corner.rpt; \
+	done
+
+# Shift simulation of every chain on the final netlist
+scan-shift: $(PNR_DIR)/12_final.odb
+	bash scripts/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/chains.txt
+
+# The shift simulation must fail on every broken chain
+scan-shift-cases: $(PNR_DIR)/12_final.odb
+	@mkdir -p $(PNR_DIR)/cases
+	@for case in tests/cases/scan/broken_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    PNR_CASE_ODB=$(PNR_DIR)/12_final.odb PNR_CASE_NETLIST=$(PNR_DIR)/cases/$$name.v \
+	        $(PNR_OPENROAD) $$case > $(PNR_DIR)/cases/$$name.log 2>&1 \
+	        || { echo "pnr: case $$name could not be built"; exit 1; }; \
+	    scripts/celllist/expect_failure.sh "SCAN FAIL" bash scripts/scan_shift.sh \
+	        $(PNR_DIR)/cases/$$name.v $(PNR_DIR)/chains.txt build/scan/$$name || exit 1; \
+	done
+
+# The stitching stage must refuse a clock gate whose SE is not on scan_en
+scan-stitch-cases: $(PNR_DIR)/8_place.odb
+	@mkdir -p $(PNR_DIR)/cases
+	@for case in tests/cases/scan/gate_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    PNR_CASE_ODB=$(PNR_DIR)/8_place.odb PNR_CASE_STAGE=$(PNR_DIR)/cases/$$name/8_place.odb \
+	        $(PNR_OPENROAD) $$case > $(PNR_DIR)/cases/$$name.log 2>&1 \
+	        || { echo "pnr: case $$name could not be built"; exit 1; }; \
+	    PNR_DIR=$(PNR_DIR)/cases/$$name scripts/celllist/expect_failure.sh "not scan_en" \
+	        $(PNR_OPENROAD) flow/scripts/scan_stitch.tcl || exit 1; \
+	done
+
+.PHONY: scan_stitch cts route final clock-report scan-shift scan-shift-cases scan-stitch-cases
