@@ -3,7 +3,7 @@
 CONFIG := signoff/lamoni_encap.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage early fourstate ci signoff clean
+.PHONY: all bench verify coverage early fourstate ci signoff clean
 
 all: place
 
@@ -12,13 +12,13 @@ include flow/pnr.mk
 include flow/post.mk
 
 # Testbench, mutants and coverage on the RTL
-bench:
+bench: $(CELLLIST_DIR)/removed.txt
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
+verify: $(CELLLIST_DIR)/removed.txt
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/verify
 
-coverage:
+coverage: $(CELLLIST_DIR)/removed.txt
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # Constraints and taps on the placed database
@@ -32,7 +32,7 @@ fourstate: build/synth/synth.done
 	  bash scripts/fourstate.sh tests/cases/fourstate/unreset_out_valid.v build/fourstate/unreset_out_valid
 
 # Everything that CI runs on a landing
-ci: mutants fourstate ci-flow early check-floorplan check-cells
+ci: verify fourstate ci-flow early check-floorplan check-cells
 
 # Full rebuild to GDS and sign-off
 signoff: final
