@@ -1,6 +1,9 @@
 Runs
 ====
 
+The RTL is frozen at commit c1ba496. From then on an RTL change needs a reason from a report, a
+review or a failing test, and the record of the run that gave the reason names it.
+
 Each row is one run of the flow. Slack figures are at SS in func mode unless the record says
 otherwise. A dash means the run did not reach the stage that gives the figure.
 

@@ -1,0 +1,88 @@
+# lamoni-encap
+
+lamoni-encap is the tunnel encapsulation recirculation unit of a carrier switch ASIC. Each pass
+pushes one encapsulation layer onto a packet's header stack, at one pass per core clock. A packet
+enters as a 128-bit descriptor from the parser, takes one pass for each layer of its tunnel chain,
+waits between passes in a recirculation buffer, and leaves for the deparser as 1,024 stack bits and
+128 descriptor bits. The block is one flat level on ASAP7 at 1.0 GHz, built from a yield-approved
+cell list, with 22 SRAM macros. The switch holds four copies, one per packet pipeline.
+
+![Placed layout](doc/images/placed.png)
+
+The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
+registers in [doc/interface.rst](doc/interface.rst), and the testbench plan in
+[doc/verification.rst](doc/verification.rst). [doc/design_review.rst](doc/design_review.rst)
+lists the review findings and the test or run that covers each, and
+[doc/integration.rst](doc/integration.rst) has the notes for chip integration.
+[runs/runs.rst](runs/runs.rst) is the table of flow runs.
+
+## Status
+
+The RTL is frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
+review or a failing test. The design is **not signed off**: no full `signoff` run has passed yet.
+
+Closed:
+
+* Specification, interface, review table and testbench plan (doc/).
+* RTL at full size (`LAYER_BYTES` 40), reference model and self-checking testbench: all twelve
+  runs pass, mutants and coverage pass (`make verify`).
+* Approved cell view and its netlist check, constraints for `func` and `shift`, synthesis.
+* Floorplan, pins, macros, power grid, scan flop swap and placement: setup met at SS with ideal
+  clocks. `signoff run --early` passes on the placed database, and the floorplan check passes.
+
+Open:
+
+* Clock tree, routing, GDS and the full `signoff` run in both modes. After the clock tree the
+  setup slack at SS is -122.6 ps (run 006, in progress), and routing had not finished.
+* IR drop, power, DRC and LVS have not been run.
+* The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
+  layer width.
+* The design is one flat level, so flat timing across a hierarchy does not apply.
+
+## Targets and results
+
+Figures from the runs named in [runs/runs.rst](runs/runs.rst), on the RTL of commit c1ba496
+and the flow of commit 2ce13ed.
+
+| Target | Required | Measured | From |
+| --- | --- | --- | --- |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | worst setup slack 0.0 ps, TNS 0, after placement with ideal clocks; -122.6 ps after the clock tree | runs 005, 006 |
+| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify` |
+| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
+| Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
+| Placed instances | about 50,000 | 67,017 cells, 4,972 taps, 22 macros | run 005 |
+| SLVT share | at most 32% | 9.56% placed, 11.63% synthesized | run 005, `make synth` |
+| Removed cells in any netlist | none | none (synthesized and placed netlists) | `make check-cells` |
+| Starting utilization | 48% | 48.0% at the floorplan, 50.8% placed | run 005 |
+| Core shape | about 1.6:1, long side north | 365.4 x 227.6 um (1.61:1) | run 005 |
+| Signal layers | M1 to M7, M8 and M9 power only | as set, checked by the floorplan check | `make check-floorplan` |
+| Scan chains | 24 of at most 500 | 9,113 core flip-flops over 23 chains (about 396 each), 353 ring flip-flops in one | `make synth` |
+| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | not measured | open |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make verify` |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make verify` |
+| Sign-off | SIGNOFF PASS | not run | open |
+
+## Tools
+
+The project needs the installed tools and kit only:
+
+| Tool | Used for |
+| --- | --- |
+| `signoff` | Sign-off of the design: testbench, mutants, coverage, equivalence, crossings, timing, layout, DRC and LVS. Only its SIGNOFF PASS signs the design off |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys | Synthesis |
+| OpenROAD | Floorplan, placement and the later stages, as the project's own Tcl scripts |
+| Verilator, Icarus Verilog | Testbench (through `signoff`), four-state reset simulation |
+| KLayout (`$PYTHON_EXE` with the klayout module) | Layout pictures |
+| ASAP7 platform of ORFS | Cells, SRAM macros, technology |
+
+## Running
+
+Build `build/` as a link to a folder outside the checkout, then run from the repository root:
+
+| Command | Does |
+| --- | --- |
+| `make ci` | The test command that CI runs: lock, design, testbench and mutants through `signoff`, the four-state simulation, synthesis, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the cell-list check |
+| `make bench` | Testbench only (`signoff run --only lock,design,bench`) |
+| `make synth` | Approved cell view and synthesis |
+| `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
+| `make signoff` | Every stage from a clean checkout, then the full `signoff` run (hours) |
