@@ -10,6 +10,7 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include flow/post.mk
+include flow/handoff.mk
 
 # Testbench, mutants and coverage on the RTL
 bench: $(CELLLIST_DIR)/removed.txt
