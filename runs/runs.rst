@@ -70,3 +70,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - \-
      - 9,876
      - :doc:`005-placement`
+   * - 006
+     - c1ba496, flow 5cd1017
+     - Clock tree, setup and hold repair
+     - -122.6
+     - -1.0
+     - +5.2
+     - \-
+     - \-
+     - \-
+     - :doc:`006-clock-tree`
