@@ -29,4 +29,8 @@ the skew alone is larger than the setup miss. The tree is the next thing to fix,
 is judged: the 32 clock gates split the register tree into gated branches that the builder
 balances only coarsely, and the clock wires cross the whole 365 um north band from the west pin.
 
-Not checked in this run: routed parasitics and the shift mode.
+``scripts/scan_shift.sh`` on a netlist written from the same database shifted a pattern through
+all 24 chains: 23 chains of 396 or 397 core flip-flops and one of 353 ring flip-flops, each
+delivering its pattern (``SCAN PASS: 24 chains``, 73 s).
+
+Not checked in this run: routed parasitics and the timing of the shift mode.
