@@ -81,7 +81,7 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 
 | Command | Does |
 | --- | --- |
-| `make ci` | The test command that CI runs: lock, design, testbench and mutants through `signoff`, the four-state simulation, synthesis, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the cell-list check |
+| `make ci` | The test command; CI runs its steps one by one and counts them: lock, design, testbench and mutants through `signoff`, the four-state simulation, synthesis, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the cell-list check |
 | `make bench` | Testbench only (`signoff run --only lock,design,bench`) |
 | `make synth` | Approved cell view and synthesis |
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
