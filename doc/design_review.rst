@@ -35,7 +35,8 @@ Plan review
      - Two-entry output buffer. The hold is a register computed from registered state, so
        ``out_ready`` reaches only the output buffer's enables and the hold register.
      - ``backpressure`` (random ``out_ready`` at 90%, output rate measured and bounded); the
-       timing report of the ``out_ready`` paths
+       placed timing report, where the inputs to the output buffer and hold register have
+       +90.9 ps of slack (run 005)
    * - R3
      - With ``rst`` high the node cannot tell a reset core from a busy one. A ``ring_rst`` pulse
        during a command lets the core run cleared command bits, or a stale acknowledge completes
@@ -83,7 +84,8 @@ Plan review
      - Wire stages on the 1,152-bit paths do not fit the scan budget.
      - Minor
      - No wire stage on those paths. Flip-flops are counted per clock at every synthesis.
-     - Synthesis report in the runs table; scan chain report
+     - Synthesis report in the runs table; the stitched chains of run 006 (23 of 396 or 397
+       core flip-flops, one of 353 ring flip-flops) and their shift simulation
    * - R10
      - A stage on the write side only moves the stack write onto another head's read.
      - Minor
@@ -95,7 +97,7 @@ Plan review
      - Minor
      - Middle band holds macros and channels only, logic in the north band, byte columns east
        of the input logic.
-     - Floorplan check in CI; layout picture of the placed design
+     - Floorplan check in CI; layout picture of the placed design (run 005)
 
 Second set of cases
 -------------------
