@@ -25,9 +25,23 @@ FF         clk SRAMs   22     303.8        72.5
 =========  ==========  =====  ===========  ==========  ==========
 
 The insertion delay is two thirds above the plan's 300 ps and the skew four times its 40 ps, and
-the skew alone is larger than the setup miss. The tree is the next thing to fix, before routing
-is judged: the 32 clock gates split the register tree into gated branches that the builder
-balances only coarsely, and the clock wires cross the whole 365 um north band from the west pin.
+the skew alone is larger than the setup miss. Late arrivals at SS, grouped by unit and by whether
+a clock gate drives the flip-flop's branch (placement wires)::
+
+    unit            gated  flops   min ps  mean ps  max ps
+    u_recirc_ctrl   no     1,091   443.9   480.7    492.7
+    u_admit         no       552   473.4   487.2    497.3
+    u_exit          yes    2,302   459.9   513.6    540.1
+    u_fixup         yes      458   522.5   531.5    545.5
+    u_template      yes      320   518.9   524.5    542.3
+    u_shifter       yes    2,451   482.7   506.8    617.7
+    u_recirc_buf    no        64   481.4   515.4    580.6
+
+The gated branches arrive 25 to 50 ps after the free ones, and the shifter's eight gates, each
+driving about 300 flip-flops across a 90 um column, reach 618 ps at their far ends. The SRAM
+wrappers' flip-flops in the macro channels are the latest of the free sinks. The next tree run
+must balance the gated branches against the free ones, and the shifter's gates need smaller
+groups.
 
 ``scripts/scan_shift.sh`` on a netlist written from the same database shifted a pattern through
 all 24 chains: 23 chains of 396 or 397 core flip-flops and one of 353 ring flip-flops, each
