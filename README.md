@@ -32,8 +32,12 @@ Closed:
 
 Open:
 
-* Clock tree, routing, GDS and the full `signoff` run in both modes. After the clock tree the
-  setup slack at SS is -122.6 ps (run 006, in progress), and routing had not finished.
+* Clock tree: after the tree and its repair the setup slack at SS is -122.6 ps and hold +5.2 ps,
+  with 504 ps of insertion delay and 174 ps of skew against the plan's 300 and 40 (run 006). The
+  gated branches arrive late, and balancing them is the next fix.
+* Routing, GDS and the full `signoff` run in both modes. Global routing has no overflow (29.4%
+  usage), and with its parasitics the setup slack is -341.0 ps. Detailed routing, the GDS, the
+  hand-off views (`make handoff`) and `signoff/pending` are not done.
 * IR drop, power, DRC and LVS have not been run.
 * The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
   layer width.
@@ -56,7 +60,7 @@ and the flow of commit 2ce13ed.
 | Starting utilization | 48% | 48.0% at the floorplan, 50.8% placed | run 005 |
 | Core shape | about 1.6:1, long side north | 365.4 x 227.6 um (1.61:1) | run 005 |
 | Signal layers | M1 to M7, M8 and M9 power only | as set, checked by the floorplan check | `make check-floorplan` |
-| Scan chains | 24 of at most 500 | 9,113 core flip-flops over 23 chains (about 396 each), 353 ring flip-flops in one | `make synth` |
+| Scan chains | 24 of at most 500 | 23 chains of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern | run 006 |
 | Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | not measured | open |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make verify` |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make verify` |
