@@ -43,6 +43,10 @@ wrappers' flip-flops in the macro channels are the latest of the free sinks. The
 must balance the gated branches against the free ones, and the shifter's gates need smaller
 groups.
 
+A repeat of the tree with ``-balance_levels`` added to ``clock_tree_synthesis`` (on a copy of the
+stitched database, not committed) gave the same mean arrival (504.2 ps) and the same slack after
+repair (-122.6 ps setup, +5.2 ps hold), so that option does not balance these branches.
+
 ``scripts/scan_shift.sh`` on a netlist written from the same database shifted a pattern through
 all 24 chains: 23 chains of 396 or 397 core flip-flops and one of 353 ring flip-flops, each
 delivering its pattern (``SCAN PASS: 24 chains``, 73 s).
