@@ -9,7 +9,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository and the installed ASAP7 kit into
-``build/handoff/``.
+``build/handoff/``, from the final routed database. Until that database exists the target stops
+at its first step, and the README says which views have been built.
 
 ============================  ==============================================================
 View                          Contents
