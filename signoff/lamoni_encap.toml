@@ -41,6 +41,22 @@ sdc = ["flow/constraints/lamoni_encap_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lamoni_encap_shift.sdc"]
 
+# Ring crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ring_reset_flag", "u_ring_cdc.ack", "u_ring_cdc.ack_seq", "u_ring_cdc.core_reset_flag"]
+reason = "the four-phase handshake and each domain's reset state cross through lamoni_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_seq", "u_ring_node.req_write", "u_ring_node.command_space", "u_ring_node.command_index", "u_ring_node.req_data"]
+reason = "the command is held stable while req is high and copied by the core after the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.ack_data"]
+reason = "the read data is held stable while ack is high and copied by the node after the synchronized ack"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
