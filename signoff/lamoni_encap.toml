@@ -41,6 +41,17 @@ sdc = ["flow/constraints/lamoni_encap_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lamoni_encap_shift.sdc"]
 
+# Descriptor bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["in_desc[30]", "in_desc[31]", "in_desc[32]", "in_desc[33]", "in_desc[34]", "in_desc[35]", "in_desc[36]", "in_desc[37]", "in_desc[38]", "in_desc[39]", "in_desc[40]", "in_desc[41]", "in_desc[42]", "in_desc[43]", "in_desc[44]", "in_desc[45]", "in_desc[46]", "in_desc[47]"]
+reason = "input descriptor bits 30 to 47 are not used and not carried to the output"
+
+[[allow]]
+what = "constant_output"
+names = ["out_desc[47]"]
+reason = "output descriptor bit 47 is always 0"
+
 # Ring crossing
 [[crossing]]
 scheme = "synchroniser"

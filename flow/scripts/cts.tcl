@@ -304,4 +304,7 @@ puts [format "After repair: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TN
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 report_cell_usage -file $reports/cts_cells.rpt
 
+# Tie the supply pins of the tree and repair cells
+global_connect
+
 save_stage 10_cts
