@@ -51,4 +51,20 @@ repair (-122.6 ps setup, +5.2 ps hold), so that option does not balance these br
 all 24 chains: 23 chains of 396 or 397 core flip-flops and one of 353 ring flip-flops, each
 delivering its pattern (``SCAN PASS: 24 chains``, 73 s).
 
+Some of sign-off's checks were run on this database in place of the final one (a copy of the
+configuration with ``files.odb`` pointing at ``10_cts.odb``, not committed):
+
+==========  ======  ===============================================================================
+Check       Result  Detail
+==========  ======  ===============================================================================
+crossings   PASS    5 of 5 items, with the three ``[[crossing]]`` entries of commit 1afea35
+placement   PASS    4 of 4 items
+size        PASS    49,231 logic cells against the ceiling of twice the planned 50,000
+macros      PASS    15 of 15 items
+structure   FAIL    ``in_desc[47:30]`` unread and ``out_desc[47]`` constant, both as the interface
+                    specifies: listed under ``[[allow]]`` since
+grid        FAIL    10,506 supply pins of tree and repair cells on no net: ``cts.tcl`` now runs
+                    ``global_connect`` before it saves
+==========  ======  ===============================================================================
+
 Not checked in this run: routed parasitics and the timing of the shift mode.
