@@ -80,3 +80,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - :doc:`006-clock-tree`
+   * - 007
+     - c1ba496, flow 5cd1017
+     - Global route; detailed route stopped
+     - -341.0 (global route)
+     - -22.0
+     - -14.6
+     - 0
+     - \-
+     - \-
+     - :doc:`007-first-route`
