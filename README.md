@@ -36,8 +36,12 @@ Open:
   with 504 ps of insertion delay and 174 ps of skew against the plan's 300 and 40 (run 006). The
   gated branches arrive late, and balancing them is the next fix.
 * Routing, GDS and the full `signoff` run in both modes. Global routing has no overflow (29.4%
-  usage), and with its parasitics the setup slack is -341.0 ps. Detailed routing, the GDS, the
-  hand-off views (`make handoff`) and `signoff/pending` are not done.
+  usage), and with its parasitics the setup slack is -341.0 ps. A first detailed route was
+  stopped in its first iteration (run 007), so there is no routed database, GDS, hand-off view
+  or `signoff/pending` list yet.
+* Checks run on the clock-tree database in place of the final one: crossings, placement, size
+  and macros pass; structure and grid failures there are fixed in the configuration and the
+  clock-tree stage (run 006).
 * IR drop, power, DRC and LVS have not been run.
 * The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
   layer width.
