@@ -65,6 +65,9 @@ structure   FAIL    ``in_desc[47:30]`` unread and ``out_desc[47]`` constant, bot
                     specifies: listed under ``[[allow]]`` since
 grid        FAIL    10,506 supply pins of tree and repair cells on no net: ``cts.tcl`` now runs
                     ``global_connect`` before it saves
+structure   PASS    7 of 7 items, run again with the ``[[allow]]`` entries
+gatesim     PASS    24 of 24 items: every testbench run on the synthesized netlist and on the
+                    netlist of this database, scan inserted, from random and all-ones starts
 ==========  ======  ===============================================================================
 
 Not checked in this run: routed parasitics and the timing of the shift mode.
