@@ -49,7 +49,9 @@ repair (-122.6 ps setup, +5.2 ps hold), so that option does not balance these br
 
 ``scripts/scan_shift.sh`` on a netlist written from the same database shifted a pattern through
 all 24 chains: 23 chains of 396 or 397 core flip-flops and one of 353 ring flip-flops, each
-delivering its pattern (``SCAN PASS: 24 chains``, 73 s).
+delivering its pattern (``SCAN PASS: 24 chains``, 73 s). The same simulation on a netlist with
+chain 5 cut after its hundredth flip-flop (``tests/cases/scan/broken_link.tcl``) failed with
+``SCAN FAIL``, as it must.
 
 Some of sign-off's checks were run on this database in place of the final one (a copy of the
 configuration with ``files.odb`` pointing at ``10_cts.odb``, not committed):
