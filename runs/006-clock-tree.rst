@@ -70,6 +70,8 @@ grid        FAIL    10,506 supply pins of tree and repair cells on no net: ``cts
 structure   PASS    7 of 7 items, run again with the ``[[allow]]`` entries
 gatesim     PASS    24 of 24 items: every testbench run on the synthesized netlist and on the
                     netlist of this database, scan inserted, from random and all-ones starts
+equiv       PASS    6 of 6 items in 26 s, the netlist of this database against the synthesized
+                    one with ``scan_en`` at 0
 ==========  ======  ===============================================================================
 
 Not checked in this run: routed parasitics and the timing of the shift mode.
