@@ -72,6 +72,8 @@ gatesim     PASS    24 of 24 items: every testbench run on the synthesized netli
                     netlist of this database, scan inserted, from random and all-ones starts
 equiv       PASS    6 of 6 items in 26 s, the netlist of this database against the synthesized
                     one with ``scan_en`` at 0
+rtl         PASS    7 of 7 items in 222 s, the same netlist against the RTL; 4 of 33,922 compare
+                    points rest on 20,000 random cycles instead of a proof
 ==========  ======  ===============================================================================
 
 Not checked in this run: routed parasitics and the timing of the shift mode.

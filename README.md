@@ -39,9 +39,10 @@ Open:
   usage), and with its parasitics the setup slack is -341.0 ps. A first detailed route was
   stopped in its first iteration (run 007), so there is no routed database, GDS, hand-off view
   or `signoff/pending` list yet.
-* Checks run on the clock-tree database in place of the final one: crossings, placement, size
-  and macros pass; structure and grid failures there are fixed in the configuration and the
-  clock-tree stage (run 006).
+* Checks run on the clock-tree database in place of the final one: crossings, placement, size,
+  macros, gate simulation, equivalence with the synthesized netlist and with the RTL pass;
+  structure and grid failures there are fixed in the configuration and the clock-tree stage
+  (run 006).
 * IR drop, power, DRC and LVS have not been run.
 * The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
   layer width.
