@@ -54,9 +54,19 @@ module lamoni_shifter
     logic [255:0]            coarse_column;
     logic [255:0]            shift1_q;
     logic [255:0]            shift2_q;
+    logic                    column_select_clk;
+
+    // Gate each column's select copies on their own, because one gate for all four columns
+    // left the far copies 90 ps behind the rest of the tree.
+    lamoni_clock_gate u_select_gate (
+      .clk        (clk),
+      .enable     (select_load),
+      .test_enable(test_enable),
+      .gated_clk  (column_select_clk)
+    );
 
     (* keep *)
-    always_ff @(posedge select_clk) begin
+    always_ff @(posedge column_select_clk) begin
       bank_select <= {recirc & old_bank, recirc & ~old_bank};
       for (int step = 0; step < 8; step++) begin
         fine_select[step] <= push_len[2:0] == 3'(step);
