@@ -37,6 +37,20 @@ if {$routed} {
     set wires "estimated from placement"
 }
 
+# Find the flops on port paths
+set port_flops {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    dict set port_flops [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start]] eq ""} {
+        dict set port_flops [get_full_name [get_cells -of_objects $start]] 1
+    }
+}
+
 # Collect late arrivals at each clock's flops and SRAMs
 proc summary {name sinks arrivals} {
     set low [tcl::mathfunc::min {*}$arrivals]
@@ -50,16 +64,25 @@ puts ""
 puts "Clock arrival at the $corner corner, late, with the constraints' derates; wires $wires"
 puts [format "%-10s %-6s %6s %9s %9s %9s %9s" clock sinks count "min ps" "mean ps" "max ps" "skew ps"]
 set offsets {}
+set ports {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set flops {}
+    set at_ports {}
     foreach pin [all_registers -edge_triggered -clock_pins -clock $name] {
-        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-            lappend flops [get_property $pin arrival_max_rise]
-        }
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
+        set arrival [get_property $pin arrival_max_rise]
+        lappend flops $arrival
+        if {[dict exists $port_flops [get_full_name [get_cells -of_objects $pin]]]} { lappend at_ports $arrival }
     }
     if {[llength $flops] == 0} { error "clock $name reaches no flop" }
     set mean [summary $name flops $flops]
+    if {[llength $at_ports] > 0} {
+        summary $name ports $at_ports
+        set worst [tcl::mathfunc::max {*}[lmap arrival $at_ports {expr {abs($arrival - $mean)}}]]
+        lappend ports [format "%s: %d flops on port paths, worst %.1f ps from the mean of all its flops" \
+            $name [llength $at_ports] $worst]
+    }
     set srams {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} { continue }
@@ -71,6 +94,8 @@ foreach clock [all_clocks] {
     }
     if {[llength $srams] > 0} { summary $name srams $srams }
 }
+puts ""
+foreach line $ports { puts $line }
 
 # List each SRAM against its clock's flops
 if {[llength $offsets] > 0} {

@@ -70,6 +70,107 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Find the clock gate, if any, that drives a flop's branch
+proc gate_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return "" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Group the clk flops' arrivals by clock gate, the ungated ones under ""
+proc gate_groups {} {
+    set groups {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+        dict lappend groups [gate_of [$iterm getNet]] [get_property $pin arrival_max_rise]
+    }
+    return $groups
+}
+
+proc average {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Move a gate's group later by one buffer ahead of its clock pin
+proc delay_gate {gate} {
+    set block [ord::get_db_block]
+    set pin [$gate findITerm CLK]
+    set source [$pin getNet]
+    set index [incr ::gate_delays]
+    set buffer [odb::dbInst_create $block $::delay_buffer clock_gate_delay_$index]
+    set net [odb::dbNet_create $block clock_gate_delay_$index]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Move a gate's group earlier by bypassing a delay buffer that feeds only that gate
+proc hasten_gate {gate} {
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] != 2} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(delaybuf|clock_gate_delay)_} [$driver getName]]} { return 0 }
+    set source [[$driver findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $pin connect $source
+    return 1
+}
+
+# Balance each gate's group against the ungated flops.
+# The tree builder keeps each gated group within a few ps of itself, but its delay buffers
+# leave whole groups up to 60 ps off the ungated flops, so each group is moved as a whole.
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set gate_delays 0
+set gate_tolerance 10.0
+set step 20.0
+for {set round 1} {$round <= 4} {incr round} {
+    set groups [gate_groups]
+    set target [average [dict get $groups ""]]
+    set moves {}
+    set added 0
+    set bypassed 0
+    dict for {gate arrivals} $groups {
+        if {$gate eq ""} { continue }
+        set offset [expr {[average $arrivals] - $target}]
+        dict set moves $gate $offset
+        set count [expr {int(round(abs($offset) / $step))}]
+        if {abs($offset) < $gate_tolerance || $count == 0} { continue }
+        for {set i 0} {$i < min($count, 4)} {incr i} {
+            if {$offset < 0} {
+                delay_gate $gate
+                incr added
+            } elseif {[hasten_gate $gate]} {
+                incr bypassed
+            }
+        }
+    }
+    set worst [tcl::mathfunc::max {*}[lmap offset [dict values $moves] {expr {abs($offset)}}]]
+    puts [format "Gate balance round %d: ungated mean %.1f ps, worst group %.1f ps off, %d buffers added, %d bypassed" \
+        $round $target $worst $added $bypassed]
+    if {$added + $bypassed == 0} { break }
+    estimate_parasitics -placement
+}
+
 # Find the mean arrival at the clk flops
 proc mean_flop_arrival {} {
     set total 0.0
@@ -103,7 +204,7 @@ proc tree_taps {} {
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $::clock_buffers} { continue }
-        if {[regexp {_clock_(buffer|driver)$} [$inst getName]]} { continue }
+        if {[regexp {_clock_(buffer|driver)$|^clock_gate_delay_} [$inst getName]]} { continue }
         if {![ungated [[$inst findITerm A] getNet]]} { continue }
         set output [$inst findITerm Y]
         if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { continue }
