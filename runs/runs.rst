@@ -90,3 +90,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - :doc:`007-first-route`
+   * - 008
+     - 7e092e4, flow 25c33d8
+     - Placement, clock tree, setup and hold repair
+     - -37.3
+     - -0.63
+     - +7.7
+     - 252 (estimate)
+     - \-
+     - \-
+     - :doc:`008-clock-tree-balanced`
