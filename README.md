@@ -18,8 +18,9 @@ lists the review findings and the test or run that covers each, and
 
 ## Status
 
-The RTL is frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
-review or a failing test. The design is **not signed off**: no full `signoff` run has passed yet.
+The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
+review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
+run 006. The design is **not signed off**: no full `signoff` run has passed yet.
 
 Closed:
 
@@ -32,13 +33,12 @@ Closed:
 
 Open:
 
-* Clock tree: after the tree and its repair the setup slack at SS is -122.6 ps and hold +5.2 ps,
-  with 504 ps of insertion delay and 174 ps of skew against the plan's 300 and 40 (run 006). The
-  gated branches arrive late, and balancing them is the next fix.
-* Routing, GDS and the full `signoff` run in both modes. Global routing has no overflow (29.4%
-  usage), and with its parasitics the setup slack is -341.0 ps. A first detailed route was
-  stopped in its first iteration (run 007), so there is no routed database, GDS, hand-off view
-  or `signoff/pending` list yet.
+* Clock tree: after the tree and its repair the setup slack at SS is -37.3 ps and hold +7.7 ps,
+  with 446 ps of insertion delay and 140 ps of skew against the plan's 300 and 40 (run 008).
+* Routing, GDS and the full `signoff` run in both modes. On the tree of run 006, global routing
+  had no overflow (29.4% usage) and its parasitics put setup at -341.0 ps; that detailed route
+  was stopped in its first iteration (run 007). The tree of run 008 has not been routed, so there
+  is no routed database, GDS, hand-off view or `signoff/pending` list yet.
 * Checks run on the clock-tree database in place of the final one: crossings, placement, size,
   macros, gate simulation, equivalence with the synthesized netlist and with the RTL pass;
   structure and grid failures there are fixed in the configuration and the clock-tree stage
@@ -50,13 +50,13 @@ Open:
 
 ## Targets and results
 
-Figures from the runs named in [runs/runs.rst](runs/runs.rst), on the RTL of commit c1ba496
-and the flow of commit 2ce13ed.
+Figures from the runs named in [runs/runs.rst](runs/runs.rst): runs 005 to 007 on the RTL of
+commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | worst setup slack 0.0 ps, TNS 0, after placement with ideal clocks; -122.6 ps after the clock tree | runs 005, 006 |
-| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify` |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | worst setup slack +1.0 ps, TNS 0, after placement with ideal clocks; -37.3 ps (TNS -0.63 ns) after the clock tree; not routed | run 008 |
+| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify`, commit 7e092e4 |
 | Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
 | Placed instances | about 50,000 | 67,017 cells, 4,972 taps, 22 macros | run 005 |
