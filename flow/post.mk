@@ -11,7 +11,7 @@ export PNR_FAST_LIBS
 $(eval $(call pnr_stage,scan_stitch,9_scan,$(PNR_DIR)/8_place.odb))
 $(eval $(call pnr_stage,cts,10_cts,$(PNR_DIR)/9_scan.odb $(PNR_TIMING)))
 $(eval $(call pnr_stage,route,11_route,$(PNR_DIR)/10_cts.odb $(PNR_TIMING)))
-$(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_route.odb))
+$(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_route.odb $(PNR_TIMING)))
 
 # KLayout finds the LEF files relative to the DEF's folder, and a DEF streamed from
 # another folder loses its vias with only a warning, so the technology file is made there.
