@@ -10,7 +10,8 @@ export PNR_FAST_LIBS
 
 $(eval $(call pnr_stage,scan_stitch,9_scan,$(PNR_DIR)/8_place.odb))
 $(eval $(call pnr_stage,cts,10_cts,$(PNR_DIR)/9_scan.odb $(PNR_TIMING)))
-$(eval $(call pnr_stage,route,11_route,$(PNR_DIR)/10_cts.odb $(PNR_TIMING)))
+$(eval $(call pnr_stage,grt,11_grt,$(PNR_DIR)/10_cts.odb $(PNR_TIMING)))
+$(eval $(call pnr_stage,route,11_route,$(PNR_DIR)/11_grt.odb))
 $(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_route.odb $(PNR_TIMING)))
 
 # KLayout finds the LEF files relative to the DEF's folder, and a DEF streamed from
@@ -76,4 +77,4 @@ scan-stitch-cases: $(PNR_DIR)/8_place.odb
 	        $(PNR_OPENROAD) flow/scripts/scan_stitch.tcl || exit 1; \
 	done
 
-.PHONY: scan_stitch cts route final clock-report scan-shift scan-shift-cases scan-stitch-cases
+.PHONY: scan_stitch cts grt route final clock-report scan-shift scan-shift-cases scan-stitch-cases

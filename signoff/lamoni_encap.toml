@@ -2,10 +2,14 @@ include = "signoff/lamoni_encap.limits.toml"
 design = "design.json"
 patience = 4
 
+# The physical build folder; -D pnr=FOLDER judges another routed build
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/lamoni_encap.v"
-odb = "build/pnr/final.odb"
-gds = "build/pnr/final.gds"
+odb = "$pnr/final.odb"
+gds = "$pnr/final.gds"
 
 # Corners on the approved view, built by make celllist
 [[corner]]

@@ -375,7 +375,6 @@ estimate_parasitics -placement
 # Repair hold at both corners.
 # scan_en is freed from its case analysis here so that the shift paths into SI get hold
 # buffers too, and held again afterwards because shift is timed at 10 ns in its own mode.
-set hold_margin 10.0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,6 +6,20 @@ open_stage 11_route
 set block [ord::get_db_block]
 set pnr [env_value PNR_DIR]
 
+# Give each net that shares its name with an instance a name of its own.
+# The tree stage names a gate's delay buffer and its output net alike, which
+# Verilog readers refuse as a redeclaration.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} { continue }
+    set new "${name}_net"
+    if {[$block findNet $new] ne "NULL"} { error "cannot rename net $name: $new exists" }
+    $net rename $new
+    incr renamed
+}
+puts "Renamed $renamed nets that shared an instance's name"
+
 # Write the database and the DEF
 save_stage 12_final
 write_def $pnr/final.def

@@ -82,11 +82,11 @@ set channel [expr {($core_width - 2 * $stack_width - 4 * $chain_width - 4 * $tem
 puts [format "Middle row channels: %.3f um" $channel]
 if {$channel < $channel_min} { error "middle row channels under $channel_min um" }
 set middle_y [expr {$bottom_y + $stack_height + $macro_row_gap}]
-set middle_top [expr {$middle_y + $template_height}]
+set middle_top [expr {$middle_y + max($template_height, 2 * $chain_height + $chain_stack_gap)}]
 set columns [list {{control 0} MY 0} channel {{control 1} R0 0} gap]
 foreach first {0 4} {
-    lappend columns [list [list chain $first] MY 0 [list chain [expr {$first + 1}]] MY $chain_height] channel
-    lappend columns [list [list chain [expr {$first + 2}]] R0 0 [list chain [expr {$first + 3}]] R0 $chain_height] gap
+    lappend columns [list [list chain $first] MY 0 [list chain [expr {$first + 1}]] MY [expr {$chain_height + $chain_stack_gap}]] channel
+    lappend columns [list [list chain [expr {$first + 2}]] R0 0 [list chain [expr {$first + 3}]] R0 [expr {$chain_height + $chain_stack_gap}]] gap
 }
 lappend columns {{template 0 0} MY 0} channel {{template 0 1} R0 0} gap
 lappend columns {{template 1 0} MY 0} channel {{template 1 1} R0 0} end

@@ -25,6 +25,9 @@ set macro_halo 2.0
 set channel_min 15.0
 set back_gap 6.0
 set macro_row_gap 6.48
+# Stacked chain macros stand apart, as the bottom pin of the upper one (rd_out[0],
+# 0.048 um above its edge) cannot be reached on M4 beside the lower one's edge
+set chain_stack_gap 1.08
 set channel_density 30
 # Each class: master, name pattern, what the captures mean, count. A
 # template half is named low or high, which counts as 0 or 1.
@@ -62,6 +65,7 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
 set setup_margin 0.0
+set hold_margin 10.0
 set congestion_iterations 3
 
 # Checks

@@ -1,0 +1,82 @@
+# Global route and timing repair on the routed wires' estimate
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 10_cts
+set block [ord::get_db_block]
+set reports [file join [env_value PNR_DIR] reports]
+file mkdir $reports
+
+# Read both corners and the constraints with the tree built
+define_corners slow fast
+foreach lib [env_value PNR_LIBS] { read_liberty -corner slow $lib }
+foreach lib [env_value PNR_FAST_LIBS] { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc [env_value PNR_SDC]
+source [file join [env_value PNR_PLATFORM_DIR] setRC.tcl]
+
+# Keep signals on M2 to M7, so M8 and M9 carry power only
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Route globally and refuse overflow
+proc route_and_check {args} {
+    tee -variable log [list global_route {*}$args -verbose]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} \
+        $log -> usage horizontal vertical overflow]} {
+        error "global route printed no congestion total"
+    }
+    puts "Global route: usage $usage%, overflow $overflow (worst H $horizontal, worst V $vertical)"
+    if {$overflow > 0} { error "global route left $overflow overflow" }
+}
+
+proc report_slack {label} {
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+route_and_check -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt
+
+# Timing on the global route wires, before repair
+estimate_parasitics -global_routing
+report_slack "Global route before repair"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/grt_paths_before.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded >> $reports/grt_paths_before.rpt
+
+# Repair slew, capacitance and fanout on the routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+route_and_check -end_incremental
+estimate_parasitics -global_routing
+report_slack "After design repair"
+
+# Repair setup at the slow corner, then hold at both.
+# scan_en is freed from its case analysis for hold, as in the tree stage, so that the
+# shift paths into SI keep their hold buffers.
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+route_and_check -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+
+# Report timing
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/grt_setup.rpt
+report_tns -max >> $reports/grt_setup.rpt
+report_worst_slack -min > $reports/grt_hold.rpt
+report_tns -min >> $reports/grt_hold.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/grt_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $reports/grt_paths.rpt
+report_slack "Global route after repair"
+report_cell_usage -file $reports/grt_cells.rpt
+check_placement -verbose
+global_connect
+
+save_stage 11_grt
