@@ -232,7 +232,8 @@ output handshake. Ring, scan, reset and clock pins are on the west edge beside t
 The core is split into three bands. The south band holds the eight stack macros, bank 0 and bank 1
 of each 32-byte group facing each other so that their bank mux sits between their pins. The middle
 band holds, from west to east, the two control macros, the eight chain macros in two groups of
-four (two columns of two stacked macros, 84 um tall) and the four template macros in two pairs. The north band holds all logic, with fix-up, shifter and output buffer in byte
+four (two columns of two stacked macros, 1.08 um apart so that the upper one's lowest pin can be
+reached on M4, 85.08 um tall) and the four template macros in two pairs. The north band holds all logic, with fix-up, shifter and output buffer in byte
 columns under their pins, byte 0 west and byte 127 east, and the input, admission and ring logic
 under the input descriptor pins at the west end.
 

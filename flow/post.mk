@@ -27,12 +27,12 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/12_final.odb $(PNR_DIR)/klayout.lyt $(PNR_GDS)
 	@echo "pnr: streaming $@"
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lamoni_encap \
 	    -rd in_def=$(PNR_DIR)/final.def -rd in_files="$(PNR_GDS)" -rd seal_file= \
-	    -rd out_file=$@.new -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map= \
+	    -rd out_file=$(PNR_DIR)/final.new.gds -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; echo "pnr: GDS streaming failed"; exit 1; }
 	@if grep -i "warn" $(PNR_DIR)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then \
 	    echo "pnr: GDS streaming gave warnings, see $(PNR_DIR)/logs/gds.log"; exit 1; fi
-	mv $@.new $@
+	mv $(PNR_DIR)/final.new.gds $@
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/12_final.odb
 	cp $< $@

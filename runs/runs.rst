@@ -100,3 +100,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - :doc:`008-clock-tree-balanced`
+   * - 009
+     - 7e092e4, flow bd69e1a
+     - Tree, global route with repair, detailed route, final, GDS
+     - -87.7 (extracted)
+     - -6.89
+     - -11.6
+     - 0
+     - 0
+     - \-
+     - :doc:`009-first-full-route`

@@ -33,17 +33,19 @@ Closed:
 
 Open:
 
-* Clock tree: after the tree and its repair the setup slack at SS is -37.3 ps and hold +7.7 ps,
-  with 446 ps of insertion delay and 140 ps of skew against the plan's 300 and 40 (run 008).
-* Routing, GDS and the full `signoff` run in both modes. On the tree of run 006, global routing
-  had no overflow (29.4% usage) and its parasitics put setup at -341.0 ps; that detailed route
-  was stopped in its first iteration (run 007). The tree of run 008 has not been routed, so there
-  is no routed database, GDS, hand-off view or `signoff/pending` list yet.
-* Checks run on the clock-tree database in place of the final one: crossings, placement, size,
-  macros, gate simulation, equivalence with the synthesized netlist and with the RTL pass;
-  structure and grid failures there are fixed in the configuration and the clock-tree stage
-  (run 006).
-* IR drop, power, DRC and LVS have not been run.
+* Timing: after the tree, setup -56.8 ps and hold +8.9 ps at SS; after repair on global-route
+  wires -37.4 ps and +9.8 ps; on OpenROAD's extraction of the routed database -87.7 ps
+  (TNS -6.89 ns) and hold -11.6 ps (run 009). No repair stage on the routed database yet.
+* Routing: run 009 routed in detail with no marker (global route overflow 0, 30.8% usage) and
+  streamed a GDS. Its final netlist still repeats one name as net and instance, which stops the
+  scan shift and four-state simulations of it; the renaming step in the final stage must be
+  rerun and read.
+* The full `signoff run` in both modes has not been run on the run-009 database, so there is no
+  `signoff/pending` list from it. A partial run on an earlier trial route passed drc, lvs,
+  placement, grid, macros, corners, sdc, constrained and exceptions, and failed slack,
+  electrical, clocks and routing (figures in runs/009-first-full-route.rst).
+* Clock skew: 140 ps against the plan's 40 (run 008 report; run 009 not reported).
+* IR drop and power have not been judged: on the trial route they could not run on its netlist.
 * The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
   layer width.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -51,11 +53,12 @@ Open:
 ## Targets and results
 
 Figures from the runs named in [runs/runs.rst](runs/runs.rst): runs 005 to 007 on the RTL of
-commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8.
+commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8, run 009 on
+the same RTL and the flow of commit bd69e1a.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | worst setup slack +1.0 ps, TNS 0, after placement with ideal clocks; -37.3 ps (TNS -0.63 ns) after the clock tree; not routed | run 008 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | -37.4 ps (TNS -0.18 ns) on global-route wires; -87.7 ps (TNS -6.89 ns) on OpenROAD's extraction of the routed database; not signed off | run 009 |
 | Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify`, commit 7e092e4 |
 | Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
