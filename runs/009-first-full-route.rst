@@ -60,11 +60,14 @@ The GDS was streamed with the kit's layer map after a fix to the output file nam
 What was not done
 -----------------
 
-* The final netlist of this run still declares ``clock_gate_delay_4`` both as a net and as an
-  instance: the scan shift and four-state simulations of ``final.v`` stop at compile with that
-  error. ``final.tcl`` has a renaming step for it (commit bd69e1a); its log from this run has no
-  ``Renamed`` line, so the stage has to be run again and its output read before those checks
-  can run.
+* The first final netlist of this run declared ``clock_gate_delay_4`` both as a net and as an
+  instance, and the scan shift and four-state simulations stopped at compile. ``final.tcl``
+  (commit bd69e1a) renames such nets; run again on the same ``11_route.odb`` it printed
+  ``Renamed 1 nets that shared an instance's name``. On that netlist ``make``'s scripts gave
+  ``SCAN PASS: 24 chains``, and ``FOURSTATE FAIL: 300 cycles with an unknown control output``,
+  with ``scan_out`` unknown: the chains' last flops have no reset, and the check counts
+  ``scan_out`` as a control output. This is a listed miss until the check and the specification
+  agree on ``scan_out``.
 * ``signoff run`` in full has not been run on this database.
 
 Sign-off of the trial database

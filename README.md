@@ -37,9 +37,13 @@ Open:
   wires -37.4 ps and +9.8 ps; on OpenROAD's extraction of the routed database -87.7 ps
   (TNS -6.89 ns) and hold -11.6 ps (run 009). No repair stage on the routed database yet.
 * Routing: run 009 routed in detail with no marker (global route overflow 0, 30.8% usage) and
-  streamed a GDS. Its final netlist still repeats one name as net and instance, which stops the
-  scan shift and four-state simulations of it; the renaming step in the final stage must be
-  rerun and read.
+  streamed a GDS. Its first final netlist repeated one name as net and instance; the final
+  stage's renaming step, run again on the same routed database, removes it.
+* On the run-009 final netlist, after the renaming step was run again: the scan shift
+  simulation passes on all 24 chains; the four-state simulation fails, as `scan_out` (a chain's
+  last flop, not reset) is unknown after reset while the check counts it as a control output.
+  The check and the specification have not yet been brought to one reading of `scan_out`; the
+  failure stands as a listed miss.
 * The full `signoff run` in both modes has not been run on the run-009 database, so there is no
   `signoff/pending` list from it. A partial run on an earlier trial route passed drc, lvs,
   placement, grid, macros, corners, sdc, constrained and exceptions, and failed slack,
