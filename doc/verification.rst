@@ -191,14 +191,26 @@ The current RTL gives these results.
 ======================  =========================  =====
 Check                   Result                     Bar
 ======================  =========================  =====
-Mutants, all modules    27 of 30 caught (90%)      85%
-Mutants, control logic  18 of 20 caught (90%)      70%
-Lines                   545 of 547 (99.6%)         90%
-Branches                270 of 272 (99.3%)         90%
+Mutants, all modules    29 of 30 caught (96.7%)    85%
+Mutants, control logic  16 of 20 caught (80%)      70%
+Lines                   642 of 644 (99.7%)         90%
+Branches                267 of 269 (99.3%)         90%
 ======================  =========================  =====
 
-The survivors and the uncovered lines cannot be reached from the ports, for the reasons given
-under Limits.
+The survivors are listed below by their number in ``mutants/mutants.csv``. No stimulus that the
+ports allow makes any of them visible at the ports, and the uncovered lines cannot be reached, for
+the reasons given under Limits. These reasons come from reading the RTL, not from a proof.
+
+======  =======  ===============================================================  ======================
+Mutant  Draw     Change                                                           Reason under Limits
+======  =======  ===============================================================  ======================
+17      All      ``last_enable`` of a chain wrapper stuck at 1                    Reads during a hold
+99      Control  Bit 5 of the free count of bank 1 in ``lamoni_recirc_ctrl``      Buffer never fills
+                 stuck at 1
+104     Control  Bit 7 of a port count in ``lamoni_admit`` stuck at 0             Buffer never fills
+105     Control  Reset of ``last_enable`` inverted in a stack wrapper             Reads during a hold
+109     Control  ``last_enable`` of a template wrapper inverted                   Reads during a hold
+======  =======  ===============================================================  ======================
 
 Limits
 ------
@@ -210,9 +222,14 @@ the loop is in one of the seven stages from ADMIT to EXIT, so only about eight p
 for a slot at any time. The buffer run peaks at about a dozen packets in flight, counting those in
 the skid and output buffers. The full-bank cases of R6 and R8 are therefore not reached by any run.
 The buffer run covers their outcome (every recirculating packet leaves, no slot is lost) under the
-heaviest recirculating load that the ports allow. For the same reason the lowest free slot of a
-bank stays far below 33, and the mutants of slot numbers 33 and 40 in the free-slot search of
-``lamoni_recirc_ctrl`` survive.
+heaviest recirculating load that the ports allow.
+
+For the same reason no port count comes near 128, the only count with bit 7 set, which would need
+every credit on one port. A ring command lets one more descriptor in while the queue is not empty,
+but commands are carried out one at a time and, by the handshake, tens of core cycles apart, and no packet takes more
+than 15 passes, so the loop drains faster than commands can add to it. The mutants that hold bit 7
+of a port count at 0 and set bit 5 of the free count of bank 1 survive for this reason, because the
+second only moves writes between banks, which the ports do not show, until bank 1 is full.
 
 During a pipeline hold every SRAM wrapper repeats the read of the last cycle that advanced. A
 mutant that makes a chain wrapper read during a hold although it did not read in that cycle
