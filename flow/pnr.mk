@@ -7,6 +7,14 @@ PNR_NETLIST ?= build/synth/lamoni_encap.v
 PNR_SDC ?= flow/constraints/lamoni_encap_func.sdc
 PNR_SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
 PNR_CELL_LIBS ?= $(sort $(wildcard build/celllist/*SS*.lib))
+
+# Build the cell view before the rest is read, because the stage stamps list its Liberty
+# files by wildcard. make restarts once the included file has been made.
+ifeq ($(filter clean,$(MAKECMDGOALS)),)
+include build/celllist/view.mk
+endif
+build/celllist/view.mk: build/celllist/removed.txt
+	@echo "# Written by flow/pnr.mk once the approved cell view is built" > $@
 PNR_MACROS := fakeram_256x64 fakeram7_256x256 fakeram7_64x256
 PNR_LIBS ?= $(PNR_CELL_LIBS) $(PNR_MACROS:%=$(PNR_PLATFORM_DIR)/lib/NLDM/%.lib)
 PNR_LEFS ?= $(PNR_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

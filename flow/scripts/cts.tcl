@@ -65,9 +65,16 @@ detailed_placement
 # Dummy loads are left out because the tree builder stopped with CTS-0118 (no master for
 # its dummy cell) when they were allowed.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_max 80
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Buffer long clock wires.
+# Leaves behind clock gates whose few flops lie far apart had 150 to 300 ps of clock slew
+# at TT on placement wires, against a limit of 60 ps.
+repair_clock_nets -max_wire_length $clock_wire_max
 estimate_parasitics -placement
 
 # Find the clock gate, if any, that drives a flop's branch
@@ -222,7 +229,7 @@ proc tree_taps {} {
 # would otherwise sit at the far end of that wire. Arrival is predicted as the tree
 # buffer's output arrival plus a fixed delay and a delay per micron of distance.
 set tap_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
-set pin_buffer [$db findMaster BUFx8_ASAP7_75t_L]
+set pin_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set tap_reach 300.0
 set distance_weight 0.2
 proc plain_name {inst} {
@@ -348,8 +355,10 @@ foreach sram $srams {
         [expr {$out eq "" ? "-" : [format %.1f $out]}] [expr {$in eq "" ? "-" : [format %.1f $in]}] $offset]
 }
 
-# Join the SRAMs again at their own targets
+# Join the SRAMs again at their own targets, and buffer their long clock wires
 set chosen [hang_srams $targets $fixed_delay $delay_per_um]
+repair_clock_nets -max_wire_length $clock_wire_max
+estimate_parasitics -placement
 puts $table ""
 puts $table [format "%-48s %10s %10s %10s" sram "target ps" "arrival ps" "tap"]
 foreach sram $srams {
