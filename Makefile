@@ -3,7 +3,7 @@
 CONFIG := signoff/lamoni_encap.toml
 JOBS ?= 8
 
-.PHONY: all bench verify coverage early fourstate ci signoff clean
+.PHONY: all bench verify coverage early fourstate fourstate-final ci signoff clean
 
 all: place
 
@@ -35,9 +35,22 @@ fourstate: build/synth/synth.done
 # Everything that CI runs on a landing
 ci: verify fourstate ci-flow early check-floorplan check-cells
 
-# Full rebuild to GDS and sign-off
+# Full rebuild to GDS, the project's own checks on the final views, and sign-off.
+# Every step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS = scan-shift fourstate-final clock-report check-cells
+
 signoff: final
-	signoff run $(CONFIG) -j $(JOBS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLISTS="$(SYNTH_DIR)/lamoni_encap.v $(PNR_DIR)/8_place.v $(PNR_DIR)/final.v" \
+	        || failed="$$failed $$check"; \
+	done; \
+	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in:$$failed"; exit 1; fi
+
+# Four-state reset simulation of the final netlist
+fourstate-final: $(PNR_DIR)/final.odb
+	bash scripts/fourstate.sh $(PNR_DIR)/final.v build/fourstate/final
 
 clean:
 	rm -rf build/*
