@@ -56,10 +56,17 @@ estimate_parasitics -global_routing
 report_slack "After design repair"
 
 # Repair setup at the slow corner, then hold at both.
+# The setup margin is larger than after the tree, because the extracted wires of run 009 took
+# 50 ps against the global-route estimate. Hold keeps its margin: at 30 ps, 9,007 endpoints
+# fell short and the repair ran for over 25 minutes without end, so the last hold is left to
+# the repair stage on the extracted wires.
 # scan_en is freed from its case analysis for hold, as in the tree stage, so that the
-# shift paths into SI keep their hold buffers.
-repair_timing -setup -setup_margin $setup_margin
+# shift paths into SI keep their hold buffers. Its own paths to SE are left out, because
+# both modes hold it constant.
+set grt_setup_margin [expr {$setup_margin + 50.0}]
+repair_timing -setup -setup_margin $grt_setup_margin
 unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
