@@ -110,3 +110,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - \-
      - :doc:`009-first-full-route`
+   * - 010
+     - 7e092e4, flow 68ccf9b
+     - Tree with clock wire repair, global route with repair (detailed route running)
+     - -46.5 (global route)
+     - -0.68
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - :doc:`010-clock-slew-and-eco`

@@ -33,23 +33,29 @@ Closed:
 
 Open:
 
-* Timing: after the tree, setup -56.8 ps and hold +8.9 ps at SS; after repair on global-route
-  wires -37.4 ps and +9.8 ps; on OpenROAD's extraction of the routed database -87.7 ps
-  (TNS -6.89 ns) and hold -11.6 ps (run 009). No repair stage on the routed database yet.
-* Routing: run 009 routed in detail with no marker (global route overflow 0, 30.8% usage) and
-  streamed a GDS. Its first final netlist repeated one name as net and instance; the final
-  stage's renaming step, run again on the same routed database, removes it.
-* On the run-009 final netlist, after the renaming step was run again: the scan shift
-  simulation passes on all 24 chains; the four-state simulation fails, as `scan_out` (a chain's
-  last flop, not reset) is unknown after reset while the check counts it as a control output.
-  The check and the specification have not yet been brought to one reading of `scan_out`; the
-  failure stands as a listed miss.
-* The full `signoff run` in both modes has not been run on the run-009 database, so there is no
-  `signoff/pending` list from it. A partial run on an earlier trial route passed drc, lvs,
-  placement, grid, macros, corners, sdc, constrained and exceptions, and failed slack,
-  electrical, clocks and routing (figures in runs/009-first-full-route.rst).
-* Clock skew: 140 ps against the plan's 40 (run 008 report; run 009 not reported).
-* IR drop and power have not been judged: on the trial route they could not run on its netlist.
+* Timing. Run 010 (flow of commit 68ccf9b): after the tree, setup -61.4 ps and hold +8.7 ps at SS;
+  after repair on global-route wires, -46.5 ps (TNS -0.68 ns) and hold +10.0 ps, worst in the
+  admission loop. Run 009, the last one routed in detail, read -87.7 ps (TNS -6.89 ns) and hold
+  -11.6 ps on OpenROAD's extraction of its routed database. A repair stage on the extracted wires
+  (`flow/scripts/eco.tcl`) is written and was tried only on a small routed block, where it met
+  three limits of OpenROAD that it works around (runs/010-clock-slew-and-eco.rst). It has not run
+  on this design, and `make final` does not call it yet.
+* Clocks. Clock wires longer than 80 um are buffered since run 010. On placement wires at TT, 7
+  clock pins remain over the 60 ps limit (three chain SRAMs whose pin driver is legalized 44 um
+  away, at 84 to 86 ps). The registers on port paths spread up to 52.1 ps from the mean at SS
+  (run 009: 38.8 ps), and the whole register tree by 159 ps.
+* Routing: run 009 routed in detail with no marker and streamed a GDS. Run 010 is the first
+  route with the changes above; its figures are added to runs/010-clock-slew-and-eco.rst when it
+  ends.
+* On the run-009 final netlist the scan shift simulation passes on all 24 chains, and the
+  four-state simulation fails, as `scan_out` (a chain's last flop, not reset) is unknown after
+  reset while the check counts it as a control output. The failure stands as a listed miss until
+  the check and the specification agree on `scan_out`.
+* The full `signoff run` has not yet been run on a routed database of this flow, so there is no
+  `signoff/pending` list. A partial run on an earlier trial route passed drc, lvs, placement,
+  grid, macros, corners, sdc, constrained and exceptions, and failed slack, electrical, clocks and
+  routing (runs/009-first-full-route.rst).
+* IR drop and power have not been judged.
 * The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
   layer width.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -58,11 +64,12 @@ Open:
 
 Figures from the runs named in [runs/runs.rst](runs/runs.rst): runs 005 to 007 on the RTL of
 commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8, run 009 on
-the same RTL and the flow of commit bd69e1a.
+the same RTL and the flow of commit bd69e1a, run 010 on the same RTL and the flow of commit
+68ccf9b. Mutants and coverage are from signoff 1.6d on the RTL of commit 7e092e4.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | -37.4 ps (TNS -0.18 ns) on global-route wires; -87.7 ps (TNS -6.89 ns) on OpenROAD's extraction of the routed database; not signed off | run 009 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | -46.5 ps (TNS -0.68 ns) on global-route wires (run 010); -87.7 ps (TNS -6.89 ns) on OpenROAD's extraction of the routed database (run 009); not signed off | runs 009, 010 |
 | Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify`, commit 7e092e4 |
 | Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
@@ -74,8 +81,8 @@ the same RTL and the flow of commit bd69e1a.
 | Signal layers | M1 to M7, M8 and M9 power only | as set, checked by the floorplan check | `make check-floorplan` |
 | Scan chains | 24 of at most 500 | 23 chains of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern | run 006 |
 | Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | not measured | open |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make verify` |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make verify` |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make verify`, signoff 1.6d |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `make verify`, signoff 1.6d |
 | Sign-off | SIGNOFF PASS | not run | open |
 
 ## Tools
@@ -101,4 +108,5 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 | `make bench` | Testbench only (`signoff run --only lock,design,bench`) |
 | `make synth` | Approved cell view and synthesis |
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
-| `make signoff` | Every stage from a clean checkout, then the full `signoff` run (hours) |
+| `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, final views and GDS |
+| `make signoff` | Every stage from a clean checkout, then the project's own checks on the final views (scan shift, four-state reset simulation, clock report, cell check of every netlist) and the full `signoff` run (hours). Every step runs, and the target fails if any failed |
