@@ -94,8 +94,11 @@ Hold buffers           582         702
 Usage                  30.8%       30.9%
 =====================  ==========  ==========
 
-The detailed route of run 010 started from this database at 8 threads. Its figures are not in
-this record yet.
+The detailed route of run 010 started from this database at 8 threads. Its first iteration ended
+after about 1 h 40 min with 35,650 markers, and the second stood at 27,809 markers at 40% after
+another 26 minutes, when this record was written. Run 009 finished all of its detailed route in
+1 h 35 min. For about 25 minutes of the first iteration a four-thread ``make ci`` ran beside it, so
+the two times are not strictly comparable.
 
 What was not done
 -----------------
