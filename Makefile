@@ -45,7 +45,7 @@ signoff: final
 	    $(MAKE) --no-print-directory $$check CHECK_NETLISTS="$(SYNTH_DIR)/lamoni_encap.v $(PNR_DIR)/8_place.v $(PNR_DIR)/final.v" \
 	        || failed="$$failed $$check"; \
 	done; \
-	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(JOBS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in:$$failed"; exit 1; fi
 
 # Four-state reset simulation of the final netlist

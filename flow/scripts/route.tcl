@@ -12,7 +12,10 @@ file mkdir $reports
 # for repair_antennas to do. check_antennas below confirms it on the routed wires.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer
-tee -variable detail_log [list detailed_route -output_drc $reports/route_drc.rpt -verbose 1]
+# A marker report is written after every iteration (route_drc.rpt-N.rpt), so that a slow
+# route can be read while it runs.
+tee -variable detail_log [list detailed_route -output_drc $reports/route_drc.rpt \
+    -drc_report_iter_step 1 -verbose 1]
 set counts [regexp -all -inline {Number of violations = (\d+)} $detail_log]
 if {[llength $counts] == 0} { error "detailed route printed no violation count" }
 set markers [lindex $counts end]
@@ -25,10 +28,15 @@ if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
 }
 puts "Antenna check: $antenna_nets nets in violation"
 
-# Keep a failed route for inspection
+# A route with markers goes on to the final views, so that sign-off reads every class of
+# violation; its routing and drc checks then fail on them. The count stays in the log and in
+# reports/route_summary.txt.
+set summary [open $reports/route_summary.txt w]
+puts $summary "markers $markers"
+puts $summary "antenna_nets $antenna_nets"
+close $summary
 if {$markers > 0 || $antenna_nets > 0} {
-    write_db [file join [env_value PNR_DIR] 11_route_failed.odb]
-    error "detailed route left $markers DRC markers and $antenna_nets antenna nets"
+    puts "WARNING: detailed route left $markers DRC markers and $antenna_nets antenna nets"
 }
 
 # Fill the rows
