@@ -28,6 +28,10 @@ export QT_QPA_PLATFORM = offscreen
 export PNR_DIR PNR_PLATFORM_DIR PNR_NETLIST PNR_SDC PNR_LIBS PNR_LEFS PNR_SETTINGS
 
 PNR_OPENROAD = openroad -exit -no_init -threads $(PNR_THREADS)
+# A stage may run at a thread count of its own, PNR_THREADS_<stage> (the detailed router
+# scales with threads, the other stages hardly). The count is part of the stage's stamp,
+# because a run repeats exactly only at the same count.
+pnr_threads = $(or $(PNR_THREADS_$(1)),$(PNR_THREADS))
 PNR_COMMON = flow/scripts/common.tcl flow/scripts/settings.tcl
 
 # Stage rule: name, output, inputs.
@@ -36,12 +40,12 @@ PNR_COMMON = flow/scripts/common.tcl flow/scripts/settings.tcl
 define pnr_stage
 $(PNR_DIR)/stamps/$(1).hash: $(3) flow/scripts/$(1).tcl $(PNR_COMMON) pnr-always
 	@mkdir -p $$(@D) $(PNR_DIR)/logs
-	@{ sha256sum $$(sort $(3) flow/scripts/$(1).tcl $(PNR_COMMON)); echo "threads $(PNR_THREADS)"; } > $$@.new
+	@{ sha256sum $$(sort $(3) flow/scripts/$(1).tcl $(PNR_COMMON)); echo "threads $(call pnr_threads,$(1))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "pnr: $(1) inputs changed"; fi
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/stamps/$(1).hash
 	@echo "pnr: running $(1)"
-	$(PNR_OPENROAD) -log $(PNR_DIR)/logs/$(1).log flow/scripts/$(1).tcl
+	openroad -exit -no_init -threads $(call pnr_threads,$(1)) -log $(PNR_DIR)/logs/$(1).log flow/scripts/$(1).tcl
 
 $(1): $(PNR_DIR)/$(2).odb
 endef

@@ -41,7 +41,7 @@ set macro_index_words {low 0 high 1}
 
 # Taps
 set tap_distance 25
-set row_min_width 14.0
+set row_min_width 10.0
 
 # Power grid
 set rail_pitch 0.54
