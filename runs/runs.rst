@@ -112,11 +112,31 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - :doc:`009-first-full-route`
    * - 010
      - 7e092e4, flow 68ccf9b
-     - Tree with clock wire repair, global route with repair (detailed route running)
+     - Tree with clock wire repair, global route with repair; detailed route stopped (run 011)
      - -46.5 (global route)
      - -0.68
      - +10.0
      - 0
-     - \-
+     - 13,729 (stopped)
      - \-
      - :doc:`010-clock-slew-and-eco`
+   * - 011
+     - 7e092e4, flow 33d6db0
+     - Detailed route of run 010 stopped in iteration 2; global-route layer trial stopped
+     - -204.9 (trial, after setup repair)
+     - \-
+     - \-
+     - 0
+     - 13,729 (stopped)
+     - \-
+     - :doc:`011-route-slowdown`
+   * - 012
+     - 7e092e4, flow c593104
+     - Rows in the pin-side channels; global route with repair (detailed route running)
+     - -71.7 (global route)
+     - -0.36
+     - +9.6
+     - 0
+     - \-
+     - \-
+     - :doc:`012-channel-rows`

@@ -1,0 +1,114 @@
+Run 012: rows in the middle row's pin-side channels
+===================================================
+
+RTL of commit 7e092e4, flow of commit c593104. Every stage from the floorplan to global route
+ran in one ``make grt`` at six threads (``PNR_THREADS=6``), the detailed route at 14
+(``PNR_THREADS_route=14``).
+
+Cause and fix
+-------------
+
+The plan puts the logic that talks only to a middle-row SRAM (its muxes and hold buffers) in the
+pin-side channel that its pins face. Those channels are 15 um wide; less the two 2 um halos they
+leave 11 um of row, and ``taps.tcl`` dropped every row under ``row_min_width`` (14 um). Read on
+run 010's database, no row crossed the chain channel (x 160.84 to 175.84 um) between y 52.92 and
+142.56 um, the height of the whole middle row. So:
+
+* the lower chain SRAMs' clock pins lie at their top edge (y 97.12 um), and their pin drivers were
+  legalized 44 um away, at the nearest row below the middle row (84 to 86 ps of clock slew at TT,
+  run 010);
+* every hold buffer and driver of a middle-row SRAM pin stood at a channel mouth, where run 010's
+  first global route pass overflowed (run 011).
+
+``row_min_width`` is now 10 um, so those rows are kept. Each row ends in a tap cell at both ends,
+so no cell on an 11 um row is more than 5.5 um from a tap; the 6 um gaps between back-to-back
+macros (2 um of row) stay without rows. The taps grew from 4,982 to 7,994.
+
+Figures
+-------
+
+Same netlist as run 010, before and after the change:
+
+=========================================  ===============  ===============
+Stage                                      Run 010          Run 012
+=========================================  ===============  ===============
+Placed setup WNS, ideal clocks (ps)        -28.9            +2.2
+Placement's global route: overflow         145 (H 12, V 8)  119 (H 5, V 2)
+Placement's global route: usage           29.13%           24.69%
+Tree, after repair: setup WNS (ps)         -61.4            -6.8
+Tree, after repair: setup TNS (ns)         -1.24            -0.007
+Clock pins over 60 ps at TT (placement)    7                2
+Global route usage after repair            30.91%           26.54%
+Hold buffers at global route               702              258
+Global route, after repair: WNS (ps)       -46.5            -71.7
+Global route, after repair: TNS (ns)       -0.68            -0.36
+Global route, after repair: hold (ps)      +10.0            +9.6
+Instances at global route                  79,334           80,531
+=========================================  ===============  ===============
+
+Tree (``logs/cts.log``)::
+
+    Gate balance round 4: ungated mean 442.8 ps, worst group 55.9 ps off, 1 buffers added, 2 bypassed
+    Before repair: setup WNS -130.4 ps, hold WNS -70.2 ps
+    After repair: setup WNS -6.8 ps, TNS -6.8 ps; hold WNS 8.9 ps, TNS 0.0 ps
+
+Clock report (``scripts/clock_report.tcl`` on ``10_cts.odb``, placement wires):
+
+.. code-block:: text
+
+   slow corner
+   clock      sinks   count    min ps   mean ps    max ps   skew ps
+   clk        flops    9113     402.3     455.4     532.9     130.6
+   clk        ports    1412     428.6     474.5     498.7      70.2
+   clk        srams      22     351.9     435.3     558.9     207.0
+   ring_clk   flops     353     252.1     262.2     271.1      19.0
+   clk: 1412 flops on port paths, worst 43.3 ps from the mean of all its flops
+   ring_clk: 353 flops on port paths, worst 10.0 ps from the mean of all its flops
+
+   fast corner
+   clk        flops    9113     236.2     273.7     328.5      92.4
+   clk: 1412 flops on port paths, worst 22.6 ps from the mean of all its flops
+
+   Core utilization: 51.6% (cells 10608 um2, macros 32351 um2, core 83271 um2)
+
+Run 010 read 52.1 ps for the port registers and 129.7 ps of ring_clk skew at the slow corner.
+The two clock pins still over 60 ps at TT (79.7 and 82.7 ps) are two flops of
+``u_shifter.g_column[3].fine_select`` behind a BUFx4f that ``repair_clock_nets`` put on a long
+leaf wire.
+
+Global route (``logs/grt.log``)::
+
+    Global route: usage 26.20%, overflow 0 (worst H 0, worst V 0)
+    Global route before repair: setup WNS -633.6 ps, TNS -28844.7 ps; hold WNS -49.9 ps, TNS -1589.0 ps
+    After design repair: setup WNS -177.8 ps, TNS -5338.2 ps; hold WNS -36.2 ps, TNS -1368.3 ps
+    [INFO RSZ-0051] Resized 413 instances: 118 up, 0 up match, 0 down, 295 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 258 hold buffers.
+    Global route after repair: setup WNS -71.7 ps, TNS -363.9 ps; hold WNS 9.6 ps, TNS 0.0 ps
+
+Only seven endpoints fail, all clock gate enables in ``u_exit`` (-29.3 to -71.8 ps); the next
+endpoint has +35.3 ps. Read on placement wires, the worst runs from the input ``out_ready``:
+
+.. code-block:: text
+
+   400.00  966.69 v input external delay
+    23.67  996.05 v input406/Y (BUFx12f_ASAP7_75t_SL)
+   109.93 1105.97 v wire11634/Y (BUFx12f_ASAP7_75t_SL)
+    72.25 1178.22 v _91619_/Y (OR3x2_ASAP7_75t_SL)
+    17.59 1195.81 ^ _91620_/Y (INVx4_ASAP7_75t_SL)
+    27.16 1222.97 ^ wire1686/Y (BUFx12f_ASAP7_75t_SL)
+    16.85 1239.82 ^ u_exit.g_column[3].u_second_gate.u_cell/ENA (ICGx2_ASAP7_75t_R)
+          1246.17 ^ u_exit.g_column[3].u_second_gate.u_cell/CLK (clock edge)
+   -71.07 1145.10   library setup time
+          -94.72   slack (VIOLATED)
+
+``out_ready`` arrives 400 ps after the register clock that its port budget counts from (566.7 ps
+here), and the output buffer's clock gates take their clock at 246.2 ps, above their own subtrees,
+so the enable has 320 ps less than a register input would. Layout can
+shorten the 110 ps wire from the pin; the rest needs the gates' clock later or the enable
+registered, which is an RTL change with this report as its reason.
+
+Detailed route
+--------------
+
+(to be added when the route ends)
