@@ -17,7 +17,9 @@ View                          Contents
 ============================  ==============================================================
 ``lamoni_encap.gds``          Layout, streamed with the kit's layer map
 ``lamoni_encap.lef``          Abstract: outline, pins, and obstructions on M1 to M7
-``lamoni_encap_SS.lib`` etc.  Timing views for SS, TT and FF, one corner per session
+``lamoni_encap_SS.lib`` etc.  Timing views for SS, TT and FF, one corner per session, written
+                              without the constraints' driving cell, so the top's own drivers
+                              and clock tree count once
 ``lamoni_encap.v``            Final netlist, scan inserted
 ``lamoni_encap_CORNER.spef``  Extracted parasitics for each corner
 ``lamoni_encap_func.sdc``     Constraints of functional mode (also ``_shift``)
@@ -42,10 +44,12 @@ Clocks and resets
 own clocks, active high, and must be held for at least two cycles of their clock. Each can be
 applied alone. The outcome at the ports is given in :doc:`interface` (Resets).
 
-The block's own clock tree starts at its ``clk`` pin, with about 300 ps of insertion delay at the
-slow corner. The timing views give the port budgets that the block met: inputs may arrive 400 ps
-after the mean clock arrival at the block's registers, and outputs are valid within 550 ps of it,
-leaving 450 ps to the receiver. The ring ports have 4.5 ns each way.
+The block's own clock tree starts at its ``clk`` pin. At the slow corner its registers take the
+clock 402 to 533 ps after the pin, 455 ps on the mean, and at the fast corner 236 to 329 ps, 274
+ps on the mean (run 012, clock report on placement wires; the routed figures are in the runs).
+The port budgets count from that mean: inputs may arrive 400 ps after it, and outputs are valid
+within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. These
+are the budgets that the block is built to; the README says which of them it meets.
 
 Power
 -----
