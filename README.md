@@ -33,20 +33,25 @@ Closed:
 
 Open:
 
-* Timing. Run 010 (flow of commit 68ccf9b): after the tree, setup -61.4 ps and hold +8.7 ps at SS;
-  after repair on global-route wires, -46.5 ps (TNS -0.68 ns) and hold +10.0 ps, worst in the
-  admission loop. Run 009, the last one routed in detail, read -87.7 ps (TNS -6.89 ns) and hold
-  -11.6 ps on OpenROAD's extraction of its routed database. A repair stage on the extracted wires
-  (`flow/scripts/eco.tcl`) is written and was tried only on a small routed block, where it met
-  three limits of OpenROAD that it works around (runs/010-clock-slew-and-eco.rst). It has not run
-  on this design, and `make final` does not call it yet.
-* Clocks. Clock wires longer than 80 um are buffered since run 010. On placement wires at TT, 7
-  clock pins remain over the 60 ps limit (three chain SRAMs whose pin driver is legalized 44 um
-  away, at 84 to 86 ps). The registers on port paths spread up to 52.1 ps from the mean at SS
-  (run 009: 38.8 ps), and the whole register tree by 159 ps.
-* Routing: run 009 routed in detail with no marker and streamed a GDS. Run 010 is the first
-  route with the changes above; its figures are added to runs/010-clock-slew-and-eco.rst when it
-  ends.
+* Routing. Run 012 (flow of commit c593104) keeps rows in the middle row's pin-side channels,
+  which the plan gives to the SRAMs' drivers and hold buffers; until then they had none
+  (run 011 found why run 010 routed so slowly and run 012 has the figures). Its detailed route
+  is the first one of this floorplan. The router's first iteration leaves about 36,000 markers
+  on this design with either floorplan and takes 42 minutes at 14 threads, so a route takes
+  hours; run 012's figures go into runs/012-channel-rows.rst when it ends. Run 009, on the old
+  floorplan, is the last route that ended with no marker.
+* Timing. Run 012 on global-route wires: setup -71.7 ps (TNS -0.36 ns), hold +9.6 ps at SS. All
+  seven failing endpoints are clock-gate enables of the output buffer (`u_exit`) fed from the
+  input `out_ready`, which arrives 400 ps after the reference clock by its port budget while
+  those gates take their clock 320 ps earlier than that reference. Every other endpoint has at
+  least +35 ps. The cure is the gates' clock later (gates cloned down to the leaves) or the
+  enable registered (an RTL change, with run 012's report as its reason); neither is made yet.
+  Run 009, the last one read on extracted wires, gave -87.7 ps and hold -11.6 ps. The repair
+  stage on extracted wires (`flow/scripts/eco.tcl`) has run only on a small routed block, and
+  `make final` does not call it yet.
+* Clocks. Run 012 on placement wires: two clock pins over the 60 ps limit at TT (79.7 and
+  82.7 ps, two flops behind a wire buffer of `repair_clock_nets`), against 7 in run 010; the
+  registers on port paths spread up to 43.3 ps from the mean at SS and 22.6 ps at FF.
 * On the run-009 final netlist the scan shift simulation passes on all 24 chains, and the
   four-state simulation fails, as `scan_out` (a chain's last flop, not reset) is unknown after
   reset while the check counts it as a control output. The failure stands as a listed miss until
@@ -55,9 +60,11 @@ Open:
   `signoff/pending` list. A partial run on an earlier trial route passed drc, lvs, placement,
   grid, macros, corners, sdc, constrained and exceptions, and failed slack, electrical, clocks and
   routing (runs/009-first-full-route.rst).
+* `make signoff` has not yet been run from a clean checkout to its end; the stages have run one
+  by one (runs 009 to 012).
 * IR drop and power have not been judged.
-* The placed instance count (67,017) is 34% above the planned 50,000, at the narrowest allowed
-  layer width.
+* The instance count at global route (80,531, of which 7,994 taps and 15,821 repair buffers) is
+  well above the planned 50,000, at the narrowest allowed layer width.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
@@ -65,15 +72,16 @@ Open:
 Figures from the runs named in [runs/runs.rst](runs/runs.rst): runs 005 to 007 on the RTL of
 commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8, run 009 on
 the same RTL and the flow of commit bd69e1a, run 010 on the same RTL and the flow of commit
-68ccf9b. Mutants and coverage are from signoff 1.6d on the RTL of commit 7e092e4.
+68ccf9b, run 012 on the same RTL and the flow of commit c593104. Mutants and coverage are from
+signoff 1.6d on the RTL of commit 7e092e4.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | -46.5 ps (TNS -0.68 ns) on global-route wires (run 010); -87.7 ps (TNS -6.89 ns) on OpenROAD's extraction of the routed database (run 009); not signed off | runs 009, 010 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | -71.7 ps (TNS -0.36 ns, seven clock-gate enables) on global-route wires (run 012); -87.7 ps (TNS -6.89 ns) on OpenROAD's extraction of the routed database (run 009); not signed off | runs 009, 012 |
 | Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify`, commit 7e092e4 |
 | Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
-| Placed instances | about 50,000 | 67,017 cells, 4,972 taps, 22 macros | run 005 |
+| Placed instances | about 50,000 | 66,954 cells placed and 7,994 taps; 80,531 instances at global route with the tree and repair buffers; 22 macros | run 012 |
 | SLVT share | at most 32% | 9.56% placed, 11.63% synthesized | run 005, `make synth` |
 | Removed cells in any netlist | none | none (synthesized and placed netlists) | `make check-cells` |
 | Starting utilization | 48% | 48.0% at the floorplan, 50.8% placed | run 005 |
