@@ -111,4 +111,40 @@ registered, which is an RTL change with this report as its reason.
 Detailed route
 --------------
 
-(to be added when the route ends)
+``make route`` at 14 threads ended clean after 2 h 42 min (``logs/route.log``; peak memory
+36.1 GB)::
+
+    [INFO DRT-0199]   Number of violations = 36073.     (first iteration, 42 min)
+    [INFO DRT-0199]   Number of violations = 7819.      (second, 54 min)
+    [INFO DRT-0199]   Number of violations = 6365.      (third, 34 min)
+    [INFO DRT-0199]   Number of violations = 326.       (fourth, 19 min)
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    Detailed route: 0 DRC markers
+    Antenna check: 0 nets in violation
+
+Wire length 1,408,895 um (run 010's first iteration: 1,648,698 um), 1,037,517 vias. The first
+iteration left as many markers as run 010's (36,073 against 35,650), so the channel rows did not
+make the route easier to start; it ended because the later iterations converged. The report
+after the second iteration (``reports/route_drc.rpt-1.rpt``) puts the markers in the lower north
+band, y 140 to 180 um and x 60 to 240 um, where the cells stand densest: 55% to 65% of the row
+area in 20 um tiles, against about 30% for the band as planned. The most frequent kinds there
+were end-of-line keep-out on M2 (1,944), spacing on M3 (810) and M1 (791) and shorts on M2 (655).
+
+Final views
+-----------
+
+``final.tcl`` on the routed database, run by hand with the committed script at six threads
+(``logs/final.log``), with OpenROAD's extraction read for SS and FF one SPEF a corner::
+
+    Extracted timing: setup WNS -1.4 ps, TNS -1.4 ps; hold WNS -15.7 ps, TNS -38.4 ps
+
+Setup on the extracted wires is 70 ps better than the global-route estimate. The GDS was streamed
+with the kit's layer map, without warnings. The final views were made by hand, not by ``make
+final``, because a ``make clock-report`` at one thread in this build folder rewrote the stages
+up to global placement and their stamps while the route ran (the stamps count the threads), so
+``make`` would have rebuilt every stage. The route and the stages after it read only databases of
+the six-thread run.
+

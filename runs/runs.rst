@@ -132,11 +132,11 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - :doc:`011-route-slowdown`
    * - 012
      - 7e092e4, flow c593104
-     - Rows in the pin-side channels; global route with repair (detailed route running)
-     - -71.7 (global route)
-     - -0.36
-     - +9.6
+     - Rows in the pin-side channels; tree, global route with repair, detailed route, final, GDS
+     - -1.4 (extracted; global route -71.7)
+     - -0.0014
+     - -15.7 (extracted)
      - 0
-     - \-
+     - 0
      - \-
      - :doc:`012-channel-rows`
