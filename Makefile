@@ -55,7 +55,11 @@ fourstate-final: $(PNR_DIR)/final.odb
 clean:
 	rm -rf build/*
 
-# README picture of the placed layout
+# README pictures of the placed and the routed layout
 picture: build/pnr/8_place.odb
 	PICTURE_ODB=build/pnr/8_place.odb PICTURE_PNG=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+
+picture-routed: $(PNR_DIR)/final.odb
+	PICTURE_ODB=$(PNR_DIR)/final.odb PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl

@@ -7,7 +7,7 @@ waits between passes in a recirculation buffer, and leaves for the deparser as 1
 128 descriptor bits. The block is one flat level on ASAP7 at 1.0 GHz, built from a yield-approved
 cell list, with 22 SRAM macros. The switch holds four copies, one per packet pipeline.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout of run 012](doc/images/routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), and the testbench plan in
