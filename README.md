@@ -33,36 +33,36 @@ Closed:
 
 Open:
 
-* Routing. Run 012 (flow of commit c593104) keeps rows in the middle row's pin-side channels,
-  which the plan gives to the SRAMs' drivers and hold buffers; until then they had none
-  (run 011 found why run 010 routed so slowly and run 012 has the figures). Its detailed route
-  is the first one of this floorplan. The router's first iteration leaves about 36,000 markers
-  on this design with either floorplan and takes 42 minutes at 14 threads, so a route takes
-  hours; run 012's figures go into runs/012-channel-rows.rst when it ends. Run 009, on the old
-  floorplan, is the last route that ended with no marker.
-* Timing. Run 012 on global-route wires: setup -71.7 ps (TNS -0.36 ns), hold +9.6 ps at SS. All
-  seven failing endpoints are clock-gate enables of the output buffer (`u_exit`) fed from the
-  input `out_ready`, which arrives 400 ps after the reference clock by its port budget while
-  those gates take their clock 320 ps earlier than that reference. Every other endpoint has at
-  least +35 ps. The cure is the gates' clock later (gates cloned down to the leaves) or the
-  enable registered (an RTL change, with run 012's report as its reason); neither is made yet.
-  Run 009, the last one read on extracted wires, gave -87.7 ps and hold -11.6 ps. The repair
-  stage on extracted wires (`flow/scripts/eco.tcl`) has run only on a small routed block, and
-  `make final` does not call it yet.
-* Clocks. Run 012 on placement wires: two clock pins over the 60 ps limit at TT (79.7 and
-  82.7 ps, two flops behind a wire buffer of `repair_clock_nets`), against 7 in run 010; the
-  registers on port paths spread up to 43.3 ps from the mean at SS and 22.6 ps at FF.
-* On the run-009 final netlist the scan shift simulation passes on all 24 chains, and the
+* Sign-off. Run 012 (flow of commit c593104) is the first database of this floorplan to reach
+  the final views: detailed route with 0 markers and 0 antenna nets, a GDS streamed with the
+  kit's layer map, and OpenROAD's extraction at SS and FF reading setup -1.4 ps (TNS -1.4 ps) and
+  hold -15.7 ps (TNS -38.4 ps). Its full `signoff run` was started from this commit's files;
+  until it ends and `signoff/pending` lists what it failed, no item below is judged by it.
+  The checks already reported on that run passed: lock, design, size, structure, bench,
+  coverage, equiv, gatesim, crossings, placement, mutants, rtl, power, lvs and grid.
+* Timing. Global route of run 012 read -71.7 ps (TNS -0.36 ns), all in seven clock-gate enables
+  of the output buffer (`u_exit`) fed from the input `out_ready`, which arrives 400 ps after the
+  reference clock by its port budget while those gates take their clock 320 ps earlier than that
+  reference (runs/012-channel-rows.rst). On extracted wires setup is within 1.4 ps and hold
+  misses by 15.7 ps. The repair stage on extracted wires (`flow/scripts/eco.tcl`) is running on
+  run 012's database for the first time; `make final` does not call it yet.
+* Clocks. Run 012 on extracted wires: registers on port paths within 48.1 ps of the mean at SS
+  and 29.3 ps at FF; register skew 135.0 ps at SS. On placement wires two clock pins were over
+  the 60 ps limit at TT (two flops behind a wire buffer of `repair_clock_nets`).
+* Routing time: the router's first iteration leaves about 36,000 markers on this design with
+  either floorplan; run 012 converged in eight iterations, 2 h 42 min at 14 threads, with the
+  markers of the later iterations in the densest part of the north band (55% to 65% of the row
+  area, y 140 to 180 um).
+* On the run-012 final netlist the scan shift simulation passes on all 24 chains, and the
   four-state simulation fails, as `scan_out` (a chain's last flop, not reset) is unknown after
-  reset while the check counts it as a control output. The failure stands as a listed miss until
-  the check and the specification agree on `scan_out`.
-* The full `signoff run` has not yet been run on a routed database of this flow, so there is no
-  `signoff/pending` list. A partial run on an earlier trial route passed drc, lvs, placement,
-  grid, macros, corners, sdc, constrained and exceptions, and failed slack, electrical, clocks and
-  routing (runs/009-first-full-route.rst).
+  reset while the check counts it as a control output; `in_ready`, `out_valid` and
+  `ring_out_valid` are known from the first cycles. The failure stands as a listed miss until
+  the check and the specification agree on `scan_out`. The cell check passes on the
+  synthesized, placed and final netlists (SLVT 12.37%, 10.18%, 9.88%).
 * `make signoff` has not yet been run from a clean checkout to its end; the stages have run one
-  by one (runs 009 to 012).
-* IR drop and power have not been judged.
+  by one (runs 009 to 012), and run 012's final views were made by hand with the committed
+  scripts (runs/012-channel-rows.rst says why).
+* IR drop: judged by the running sign-off (power passed on it); no figure yet.
 * The instance count at global route (80,531, of which 7,994 taps and 15,821 repair buffers) is
   well above the planned 50,000, at the narrowest allowed layer width.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
