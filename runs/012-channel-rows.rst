@@ -148,3 +148,25 @@ up to global placement and their stamps while the route ran (the stamps count th
 ``make`` would have rebuilt every stage. The route and the stages after it read only databases of
 the six-thread run.
 
+
+Repair stage on the extracted wires
+-----------------------------------
+
+``eco.tcl`` (commit 8511808) ran on this routed database for the first time, at eight threads,
+beside the sign-off run (``build/pnr_eco/logs/eco.out``)::
+
+    Routed, before ECO: setup WNS -1.4 ps, TNS -1.4 ps; hold WNS -15.7 ps, TNS -38.4 ps
+    [INFO RSZ-0034] Found 108 slew violations.
+    [INFO RSZ-0038] Inserted 79 buffers in 108 nets.
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0046] Found 232 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 234 hold buffers.
+    ECO: 325 new or resized cells legalized, 72503 cells held
+    ECO: 642 nets to route again
+    ECO incremental global route: usage 0.30%, overflow 0
+
+Legalization with every unchanged cell held succeeded here. The kernel then stopped the stage in
+its detailed route, at 10% of the first iteration, for want of memory (36.1 GB resident beside
+the sign-off run's own jobs). The stage needs the machine to itself, and was not run again
+before the sign-off run ended.
