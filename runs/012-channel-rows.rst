@@ -170,3 +170,66 @@ Legalization with every unchanged cell held succeeded here. The kernel then stop
 its detailed route, at 10% of the first iteration, for want of memory (36.1 GB resident beside
 the sign-off run's own jobs). The stage needs the machine to itself, and was not run again
 before the sign-off run ended.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/lamoni_encap.toml -D pnr=<run 012 folder> -j 6 --record`` (signoff 1.6d,
+files of commit bda97bd; 1 h 23 min), in both modes at SS, TT and FF on the approved view with
+OpenROAD's extraction::
+
+    SIGNOFF FAIL lamoni_encap (not signed off): 25 passed; failed: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, design, size, structure, bench, coverage, equiv, gatesim, crossings, placement,
+mutants, rtl, power, lvs, grid, parasitics, corners, drc, ir, macros, exceptions, constrained,
+sdc, routing, goals. The figures went to ``runs/signoff.csv``. Every failing item stands in
+``signoff/pending``.
+
+Worst slack, ns (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+========  ======  ==========  =========
+Mode      Corner  Setup       Hold
+========  ======  ==========  =========
+func      SS      -0.001391   +0.011277
+func      TT      +0.159079   +0.007022
+func      FF      +0.227627   -0.015682
+shift     SS      +0.284765   +0.011277
+shift     TT      +0.460009   +0.007022
+shift     FF      +0.553718   -0.015682
+========  ======  ==========  =========
+
+::
+
+    fail setup/func/SS: -0.001391 ns (at least 0), u_exit.hold$_SDFF_PP0_/QN to u_ring_cdc.ack_data[13]$_DFFE_PP_/D; 1 of 22995 endpoints miss
+    fail hold/func/FF: -0.015682 ns (at least 0), u_shifter.g_column[3].shift2_q[25]$_DFF_P_/QN to u_recirc_buf.g_bank[1].u_stack3.u_macro/wd_in[25]; 10 of 22993 endpoints miss, by 0.03904 ns in all
+    fail slew/func/TT: 91.327 ps (at most 60), u_pass_ctrl.template_pass[59]$_DFF_P_/CLK; 9 of 9466 pins over
+    fail slew/func/SS: 371 pins over; worst _71964_/B 0.6928 ns (at most 0.32), u_recirc_ctrl.free_map[62]$_SDFF_PP1_/SE 0.6691 ns (at most 0.32)
+    pass port_skew/func/SS/clk 0.025759 ns (at most 0.05), u_exit.g_column[3].head_column[70]$_DFF_P_/CLK at 0.3819, mean 0.4077
+    pass drop/VDD 0.80429 % (at most 3), 5.63 mV
+    pass drop/VSS 1.8883 % (at most 3), 13.2 mV
+    pass total 135 mW on the run test=workload,seed=1, mode func, corner TT
+
+The seven clock-gate enables of the global-route estimate (-71.7 ps) pass on the extracted
+wires; the one setup miss is a crossing bound into the ring domain. Of the 371 slew misses at SS,
+89 are SE pins behind a hold buffer (``hold15654``) on ``scan_en``: the tree stage frees
+``scan_en`` for hold repair without leaving out its own paths to SE (the global-route stage does
+leave them out), and the slew repairs after it run with ``scan_en`` held constant, so they never
+see that net. Most of the other misses are under 0.06 ns over the limit on extracted wires, which
+the repair stage on extracted wires found as 108 nets. Power is 135 mW at TT, 117 mW of it the
+SRAMs at the 2.5 mW each that the specification counts plus their Liberty power; IR drop is read
+with the supplies ideal at the block's M9 pins. The drc check ran its deck on 178 of 888 windows
+and counts 0 markers in the rules that it judges; lvs traces the metal to the cells' pins, as the
+kit has no LVS deck. Figures that touch the SRAMs rest on their typical-only timing views and are
+estimates.
+
+Project checks on the final netlist (``final.v`` of run 012):
+
+* ``scripts/scan_shift.sh``: ``SCAN PASS: 24 chains``.
+* ``scripts/fourstate.sh``: ``FOURSTATE FAIL: 300 cycles with an unknown control output``, with
+  only ``scan_out`` unknown (listed miss, ``signoff/pending``).
+* ``scripts/celllist/check_netlist.py`` on the synthesized, placed and final netlists: PASS, SLVT
+  12.37%, 10.18% and 9.88%; 72,537 leaf instances in the final netlist.
+* ``scripts/clock_report.tcl`` on the final database with its extraction: register skew 135.0 ps
+  at SS and 80.3 ps at FF; port registers within 48.1 ps and 29.3 ps of the mean; core
+  utilization 51.7%.
