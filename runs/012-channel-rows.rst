@@ -211,7 +211,9 @@ shift     FF      +0.553718   -0.015682
     pass total 135 mW on the run test=workload,seed=1, mode func, corner TT
 
 The seven clock-gate enables of the global-route estimate (-71.7 ps) pass on the extracted
-wires; the one setup miss is a crossing bound into the ring domain. Of the 371 slew misses at SS,
+wires. The one setup miss runs inside ``clk`` from the pipeline hold register ``u_exit.hold``
+through its fan-out buffers and a NOR2x1 (218 ps, 12.5 fF) to the ring read data register
+``u_ring_cdc.ack_data[13]``. Of the 371 slew misses at SS,
 89 are SE pins behind a hold buffer (``hold15654``) on ``scan_en``: the tree stage frees
 ``scan_en`` for hold repair without leaving out its own paths to SE (the global-route stage does
 leave them out), and the slew repairs after it run with ``scan_en`` held constant, so they never
