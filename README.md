@@ -20,7 +20,10 @@ lists the review findings and the test or run that covers each, and
 
 The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
-run 006. The design is **not signed off**: no full `signoff` run has passed yet.
+run 006. The design is **not signed off**: the first full `signoff run` on a routed database
+(run 012, flow of commit c593104, files of commit bda97bd) ended in SIGNOFF FAIL, with 25 checks
+passed and slack, clocks and electrical failed. Each failing item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 Closed:
 
@@ -30,39 +33,41 @@ Closed:
 * Approved cell view and its netlist check, constraints for `func` and `shift`, synthesis.
 * Floorplan, pins, macros, power grid, scan flop swap and placement: setup met at SS with ideal
   clocks. `signoff run --early` passes on the placed database, and the floorplan check passes.
+* On run 012's routed database, in the full sign-off run: routing (0 markers, 0 opens, 0 shorts,
+  signals on M2 to M7), drc, lvs, grid, IR drop (1.89% on VSS, 0.80% on VDD, limit 3%), power
+  (135 mW at TT), parasitics, equivalence of RTL and netlists, gate-level simulation, crossings,
+  placement, macros, constraints and exceptions pass; so do the project's scan shift simulation
+  (24 chains) and the cell check of the synthesized, placed and final netlists.
 
 Open:
 
-* Sign-off. Run 012 (flow of commit c593104) is the first database of this floorplan to reach
-  the final views: detailed route with 0 markers and 0 antenna nets, a GDS streamed with the
-  kit's layer map, and OpenROAD's extraction at SS and FF reading setup -1.4 ps (TNS -1.4 ps) and
-  hold -15.7 ps (TNS -38.4 ps). Its full `signoff run` was started from this commit's files;
-  until it ends and `signoff/pending` lists what it failed, no item below is judged by it.
-  The checks already reported on that run passed: lock, design, size, structure, bench,
-  coverage, equiv, gatesim, crossings, placement, mutants, rtl, power, lvs and grid.
-* Timing. Global route of run 012 read -71.7 ps (TNS -0.36 ns), all in seven clock-gate enables
-  of the output buffer (`u_exit`) fed from the input `out_ready`, which arrives 400 ps after the
-  reference clock by its port budget while those gates take their clock 320 ps earlier than that
-  reference (runs/012-channel-rows.rst). On extracted wires setup is within 1.4 ps and hold
-  misses by 15.7 ps. The repair stage on extracted wires (`flow/scripts/eco.tcl`) is running on
-  run 012's database for the first time; `make final` does not call it yet.
-* Clocks. Run 012 on extracted wires: registers on port paths within 48.1 ps of the mean at SS
-  and 29.3 ps at FF; register skew 135.0 ps at SS. On placement wires two clock pins were over
-  the 60 ps limit at TT (two flops behind a wire buffer of `repair_clock_nets`).
-* Routing time: the router's first iteration leaves about 36,000 markers on this design with
-  either floorplan; run 012 converged in eight iterations, 2 h 42 min at 14 threads, with the
-  markers of the later iterations in the densest part of the north band (55% to 65% of the row
-  area, y 140 to 180 um).
-* On the run-012 final netlist the scan shift simulation passes on all 24 chains, and the
-  four-state simulation fails, as `scan_out` (a chain's last flop, not reset) is unknown after
-  reset while the check counts it as a control output; `in_ready`, `out_valid` and
-  `ring_out_valid` are known from the first cycles. The failure stands as a listed miss until
-  the check and the specification agree on `scan_out`. The cell check passes on the
-  synthesized, placed and final netlists (SLVT 12.37%, 10.18%, 9.88%).
+* Slack (run 012, extracted wires): setup -1.4 ps at SS on one endpoint of 22,995, from the
+  pipeline hold register `u_exit.hold` to the ring read data register; hold -15.7 ps at FF on 10
+  endpoints, in both modes. The repair stage on extracted wires (`flow/scripts/eco.tcl`) found
+  the same and would add 234 hold buffers and 79 slew buffers, but its first run on this design
+  was stopped by the kernel for memory while the sign-off run shared the machine; `make final`
+  does not call it yet (runs/012-channel-rows.rst).
+* Electrical: 371 pins over the 0.32 ns slew limit at SS (95 at TT, 14 at FF), worst 0.693 ns.
+  89 of them are SE pins behind a hold buffer that the tree stage's hold repair put on
+  `scan_en`, which the later slew repairs skip while `scan_en` is held constant; most of the
+  rest are under 0.06 ns over.
+* Clocks: 9 of 9,466 clock pins over the 60 ps slew limit at TT, worst 91.3 ps at
+  `u_pass_ctrl.template_pass[59]`. Port registers pass (25.8 ps from the mean at SS, limit 50).
+* On global-route wires the output buffer's clock-gate enables, fed from `out_ready`, missed by up
+  to 71.7 ps; on extracted wires they pass, as every setup endpoint but one does
+  (runs/012-channel-rows.rst gives the cause).
+* Routing takes long: the router's first iteration leaves about 36,000 markers on this design
+  with either floorplan; run 012 converged in eight iterations, 2 h 42 min at 14 threads, the
+  later markers in the densest part of the north band (55% to 65% of the row area, y 140 to
+  180 um).
+* On the run-012 final netlist the four-state simulation fails, as `scan_out` (a chain's last
+  flop, not reset) is unknown after reset while the check counts it as a control output;
+  `in_ready`, `out_valid` and `ring_out_valid` are known. It stands as a listed miss
+  (`fourstate-final` in signoff/pending) until the check and the specification agree on
+  `scan_out`.
 * `make signoff` has not yet been run from a clean checkout to its end; the stages have run one
   by one (runs 009 to 012), and run 012's final views were made by hand with the committed
   scripts (runs/012-channel-rows.rst says why).
-* IR drop: judged by the running sign-off (power passed on it); no figure yet.
 * The instance count at global route (80,531, of which 7,994 taps and 15,821 repair buffers) is
   well above the planned 50,000, at the narrowest allowed layer width.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -72,26 +77,31 @@ Open:
 Figures from the runs named in [runs/runs.rst](runs/runs.rst): runs 005 to 007 on the RTL of
 commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8, run 009 on
 the same RTL and the flow of commit bd69e1a, run 010 on the same RTL and the flow of commit
-68ccf9b, run 012 on the same RTL and the flow of commit c593104. Mutants and coverage are from
-signoff 1.6d on the RTL of commit 7e092e4.
+68ccf9b, run 012 on the same RTL and the flow of commit c593104, and its sign-off run (signoff
+1.6d, files of commit bda97bd). Mutants and coverage are from signoff 1.6d on the RTL of commit
+7e092e4, the same in that run.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | -71.7 ps (TNS -0.36 ns, seven clock-gate enables) on global-route wires (run 012); -87.7 ps (TNS -6.89 ns) on OpenROAD's extraction of the routed database (run 009); not signed off | runs 009, 012 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup -1.4 ps on 1 of 22,995 endpoints, hold -15.7 ps at FF on 10, in sign-off on extracted wires; not signed off | run 012, sign-off |
 | Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify`, commit 7e092e4 |
 | Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
 | Placed instances | about 50,000 | 66,954 cells placed and 7,994 taps; 80,531 instances at global route with the tree and repair buffers; 22 macros | run 012 |
-| SLVT share | at most 32% | 9.56% placed, 11.63% synthesized | run 005, `make synth` |
-| Removed cells in any netlist | none | none (synthesized and placed netlists) | `make check-cells` |
+| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.88% final | run 012, cell check |
+| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 012, cell check |
 | Starting utilization | 48% | 48.0% at the floorplan, 50.8% placed | run 005 |
 | Core shape | about 1.6:1, long side north | 365.4 x 227.6 um (1.61:1) | run 005 |
 | Signal layers | M1 to M7, M8 and M9 power only | as set, checked by the floorplan check | `make check-floorplan` |
-| Scan chains | 24 of at most 500 | 23 chains of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern | run 006 |
-| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | not measured | open |
+| Scan chains | 24 of at most 500 | 23 chains of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | runs 006, 012 |
+| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.80% VDD, 1.89% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 012, sign-off |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make verify`, signoff 1.6d |
 | Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `make verify`, signoff 1.6d |
-| Sign-off | SIGNOFF PASS | not run | open |
+| Power at TT | (reported) | 135 mW, 117 mW of it the SRAMs (estimate) | run 012, sign-off |
+| Clock pin slew at TT | at most 60 ps | 91.3 ps, 9 of 9,466 pins over | run 012, sign-off |
+| Port register skew | within 50 ps of the mean | 25.8 ps at SS | run 012, sign-off |
+| Slew | at most 0.32 ns | 0.693 ns, 371 pins over at SS | run 012, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks, electrical fail | run 012, sign-off |
 
 ## Tools
 
