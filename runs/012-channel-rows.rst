@@ -235,3 +235,20 @@ Project checks on the final netlist (``final.v`` of run 012):
 * ``scripts/clock_report.tcl`` on the final database with its extraction: register skew 135.0 ps
   at SS and 80.3 ps at FF; port registers within 48.1 ps and 29.3 ps of the mean; core
   utilization 51.7%.
+
+Second run of the repair stage
+------------------------------
+
+Run again alone at 14 threads after the sign-off run, the stage repeated the same repairs and the
+same 642 nets to route again. Its detailed route then reported::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 1707872 violations.
+    Completing 30% with 2009306 violations.
+
+and the machine's memory was full (44 of 47 GB), so the stage was stopped after 30 minutes of
+routing. A first iteration with two million markers, where a route of all nets gave 36,073, says
+that the router does not see the existing wires as routed in this stage on this database; the
+cause is not yet read. The stage also reads its own SPEF with ``pin clock_gate_delay_4:8 not
+found`` warnings, as the net and instance of that name clash until ``final.tcl`` renames the net,
+so one net is timed there without parasitics. ``eco.tcl`` stays out of ``make final``.

@@ -44,9 +44,10 @@ Open:
 * Slack (run 012, extracted wires): setup -1.4 ps at SS on one endpoint of 22,995, from the
   pipeline hold register `u_exit.hold` to the ring read data register; hold -15.7 ps at FF on 10
   endpoints, in both modes. The repair stage on extracted wires (`flow/scripts/eco.tcl`) found
-  the same and would add 234 hold buffers and 79 slew buffers, but its first run on this design
-  was stopped by the kernel for memory while the sign-off run shared the machine; `make final`
-  does not call it yet (runs/012-channel-rows.rst).
+  the same and would add 234 hold buffers and 79 slew buffers, but its detailed route does not
+  work on this design yet: the first run was stopped by the kernel for memory, and the second,
+  alone, reported two million markers at 30% of its first iteration and filled the memory, so it
+  was stopped. `make final` does not call it (runs/012-channel-rows.rst).
 * Electrical: 371 pins over the 0.32 ns slew limit at SS (95 at TT, 14 at FF), worst 0.693 ns.
   89 of them are SE pins behind a hold buffer that the tree stage's hold repair put on
   `scan_en`, which the later slew repairs skip while `scan_en` is held constant; most of the
