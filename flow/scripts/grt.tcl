@@ -47,8 +47,12 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded >> $reports/grt_paths_before.rpt
 
-# Repair slew, capacitance and fanout on the routed wires
-repair_design
+# Repair slew, capacitance and fanout on the routed wires.
+# The margins cover extraction: in run 012, inverters that met the slew limit here on 75 to
+# 90 um of wire reached 0.54 ns at SS on the routed wires, against 0.32 ns.
+set slew_margin 20
+set cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 route_and_check -end_incremental
@@ -65,10 +69,35 @@ report_slack "After design repair"
 # both modes hold it constant.
 set grt_setup_margin [expr {$setup_margin + 50.0}]
 repair_timing -setup -setup_margin $grt_setup_margin
+# The SRAM inputs get a larger hold margin, as a clock uncertainty on the SRAM clock pins
+# that this stage alone sets: in run 012 the routed clock wires to the late-clocked stack
+# SRAMs were slower than estimated here, and their data inputs missed hold by up to 15.7 ps
+# at FF after +9.6 ps here. The uncertainty is the constraints' own 8 ps plus 25 ps.
+set sram_hold_extra 25.0
+set sdc_file [open [env_value PNR_SDC]]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp -line {^set_clock_uncertainty -hold ([\d.]+) \[get_clocks clk\]} $sdc_text -> clk_hold_uncertainty]} {
+    error "no hold uncertainty for clk in [env_value PNR_SDC]"
+}
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+if {[llength $sram_clock_pins] != 22} { error "found [llength $sram_clock_pins] SRAM clock pins, expected 22" }
+set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+route_and_check -end_incremental
+
+# Repair slew again on the hold buffers' nets, then hold once more. scan_en is still free
+# here, so its own nets get slew repair too (in run 012, 89 SE pins behind a hold buffer on
+# scan_en reached 0.67 ns at SS, unseen by the repairs while scan_en was held constant).
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold $clk_hold_uncertainty $sram_clock_pins
 global_route -start_incremental
 detailed_placement
 route_and_check -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

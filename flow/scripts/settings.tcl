@@ -41,6 +41,9 @@ set macro_index_words {low 0 high 1}
 
 # Taps
 set tap_distance 25
+# Rows down to 10 um are kept, so the 15 um pin-side channels of the middle SRAM row hold
+# rows (each ends in a tap) for the SRAM pin drivers and hold buffers; at 14 um they had none
+# and those cells crowded the channel mouths (runs 010 and 012).
 set row_min_width 10.0
 
 # Power grid
