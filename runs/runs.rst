@@ -140,3 +140,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - \-
      - :doc:`012-channel-rows`
+   * - 013
+     - 7e092e4, flow ab29314
+     - ``make signoff`` from a clean checkout; global route with slew margins and SRAM hold margin
+     - -56.7 (global route)
+     - -0.25 (global route)
+     - +10.0 (global route)
+     - 0
+     - \-
+     - \-
+     - :doc:`013-clean-rebuild`

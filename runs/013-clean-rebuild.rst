@@ -1,0 +1,106 @@
+Run 013: ``make signoff`` from a clean checkout
+===============================================
+
+RTL of commit 7e092e4, flow of commit ab29314. A fresh clone of commit ab29314 with an empty
+``build/`` ran ``make signoff PNR_THREADS=6 PNR_THREADS_route=14 JOBS=8``: synthesis, every
+physical stage, the final views and GDS, the project's own checks and the full ``signoff`` run,
+in one command. This record gives the stages that have ended; the detailed route was running
+when it was written.
+
+Changes against run 012
+-----------------------
+
+Each is taken from run 012's sign-off figures (:doc:`012-channel-rows`):
+
+* The tree stage leaves ``scan_en``'s own paths to SE out of its hold repair (commit b095c19).
+  In run 012 a hold buffer there drove 89 SE pins at 0.67 ns of slew at SS.
+* The global-route stage repairs slew and capacitance with 20% margins (inverters that met the
+  limit there on 75 to 90 um of wire reached 0.54 ns at SS on the routed wires), and again after
+  hold repair while ``scan_en`` is still free, so the hold buffers' nets and ``scan_en``'s own
+  nets are repaired too.
+* Hold repair at global route sees the 22 SRAM clock pins with 25 ps more clock uncertainty than
+  the constraints give (33 ps against 8), set in that stage only and reset before its reports.
+  In run 012 the stack SRAMs' data inputs met hold there by +9.6 ps and missed it by up to
+  15.7 ps at FF on the routed wires; the late-clocked stack SRAMs' long clock and data wires were
+  both estimated wrong.
+
+Trial on run 012's tree database
+--------------------------------
+
+The new ``grt.tcl`` ran first on run 012's ``10_cts.odb`` (six threads, 50 min), before this
+run's own tree existed::
+
+    Global route before repair: setup WNS -633.6 ps, TNS -28844.7 ps; hold WNS -49.9 ps, TNS -1589.0 ps
+    [INFO RSZ-0034] Found 343 slew violations.
+    [INFO RSZ-0038] Inserted 596 buffers in 311 nets.
+    After design repair: setup WNS -172.0 ps, TNS -5600.8 ps; hold WNS -36.2 ps, TNS -1618.2 ps
+    [INFO RSZ-0046] Found 993 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 795 hold buffers.
+    [INFO RSZ-0034] Found 87 slew violations.
+    [INFO RSZ-0038] Inserted 163 buffers in 83 nets.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    Global route after repair: setup WNS -56.7 ps, TNS -258.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+
+Run 012's own stage had given -71.7 ps, TNS -0.36 ns and 258 hold buffers on the same database.
+Read on the placement estimate of that database, the SRAM uncertainty puts 520 more SRAM inputs
+of 4,318 under the hold margin, which is about the 537 more hold buffers seen.
+
+Figures
+-------
+
+Placement is that of run 012 (same netlist, files and thread count): placed setup WNS +2.19 ps
+and the same scan chains (``chains.txt`` identical).
+
+Tree (``logs/cts.log``)::
+
+    Tap delay: 56.3 ps + 0.371 ps/um
+    Before repair: setup WNS -130.4 ps, hold WNS -70.2 ps
+    [INFO RSZ-0032] Inserted 3480 hold buffers.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    After repair: setup WNS -6.8 ps, TNS -6.8 ps; hold WNS 8.9 ps, TNS 0.0 ps
+
+Global route (``logs/grt.log``, 47 min)::
+
+    Global route: usage 26.34%, overflow 0 (worst H 0, worst V 0)
+    Global route before repair: setup WNS -419.0 ps, TNS -16944.5 ps; hold WNS -28.8 ps, TNS -716.1 ps
+    [INFO RSZ-0034] Found 381 slew violations.
+    [INFO RSZ-0038] Inserted 665 buffers in 353 nets.
+    After design repair: setup WNS -234.1 ps, TNS -7638.7 ps; hold WNS -26.1 ps, TNS -527.5 ps
+    [INFO RSZ-0051] Resized 492 instances: 131 up, 0 up match, 0 down, 361 VT
+    [INFO RSZ-0046] Found 871 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 672 hold buffers.
+    [INFO RSZ-0034] Found 67 slew violations.
+    [INFO RSZ-0038] Inserted 103 buffers in 62 nets.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    Global route: usage 26.58%, overflow 0 (worst H 0, worst V 0)
+    Global route after repair: setup WNS -56.7 ps, TNS -250.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+
+=========================================  ===============  ===============
+Global route, after repair                 Run 012          Run 013
+=========================================  ===============  ===============
+Setup WNS (ps)                             -71.7            -56.7
+Setup TNS (ns)                             -0.36            -0.25
+Hold WNS (ps)                              +9.6             +10.0
+Hold buffers in the stage                  258              677
+Usage                                      26.54%           26.58%
+Instances                                  80,531           81,450
+=========================================  ===============  ===============
+
+The seven endpoints still failing (-14.0 to -56.7 ps; they sum to the TNS) are again the output
+buffer's clock-gate enables in ``u_exit``, fed from ``out_ready`` (:doc:`012-channel-rows` gives the path); the worst is
+``u_exit.g_column[3].u_second_gate.u_cell/ENA``. In run 012 the same enables passed on the
+extracted wires.
+Why the repair stage's detailed route diverged
+----------------------------------------------
+
+The router was tried on ORFS's small ``gcd`` example for ASAP7 (its routed and global-route
+databases, two threads): hold buffers added by ``repair_timing -hold``, legalized, the changed
+nets' wires destroyed, an incremental global route, then ``detailed_route``. Loaded from the
+routed database, and also in the session that had just routed it, the router ran track assignment
+over every net again (1,513 and 1,516 vertical wires, against 1,464 in the first route) and its
+first iteration reported 39 and 58 markers, against 63 in the first route; both runs took as long
+as the first route (1 min 8 s against 1 min 14 s). So this OpenROAD routes every net again after
+an ECO, whatever was kept, and on this design an ECO costs a full detailed route (2 h 42 min at
+14 threads in run 012). The two million markers of run 012's repair stage are not reproduced at
+that size, so their cause is still not known. The slack and slew repairs therefore stay in the
+global-route stage, with margins taken from run 012's extracted figures.
