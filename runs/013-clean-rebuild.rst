@@ -4,8 +4,8 @@ Run 013: ``make signoff`` from a clean checkout
 RTL of commit 7e092e4, flow of commit ab29314. A fresh clone of commit ab29314 with an empty
 ``build/`` ran ``make signoff PNR_THREADS=6 PNR_THREADS_route=14 JOBS=8``: synthesis, every
 physical stage, the final views and GDS, the project's own checks and the full ``signoff`` run,
-in one command. This record gives the stages that have ended; the detailed route was running
-when it was written.
+in one command. It ran 5 h 20 min and ended with exit status 2, as the target fails when any
+check fails: ``signoff: FAIL in: fourstate-final signoff``.
 
 Changes against run 012
 -----------------------
@@ -90,6 +90,57 @@ The seven endpoints still failing (-14.0 to -56.7 ps; they sum to the TNS) are a
 buffer's clock-gate enables in ``u_exit``, fed from ``out_ready`` (:doc:`012-channel-rows` gives the path); the worst is
 ``u_exit.g_column[3].u_second_gate.u_cell/ENA``. In run 012 the same enables passed on the
 extracted wires.
+Detailed route and final views
+------------------------------
+
+Detailed route at 14 threads, 2 h 33 min, peak memory 36.6 GB (``logs/route.log``); markers
+after each iteration::
+
+    35182, 8098, 6564, 365, 43, 7, 7, 2 (thirteen times), 5, 0
+    Detailed route: 0 DRC markers
+    Antenna check: 0 nets in violation
+
+Wire length 1,411,086 um, 1,046,776 vias. ``final.tcl`` (``logs/final.log``), one SPEF a corner::
+
+    Extracted timing: setup WNS -1.6 ps, TNS -1.6 ps; hold WNS -0.7 ps, TNS -1.4 ps
+
+The GDS streamed without warnings. Layout picture: ``doc/images/routed.png`` (this run).
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/lamoni_encap.toml -j 8 --record`` inside ``make signoff`` (signoff 1.6d,
+files of commit ab29314, with run 012's ``signoff/pending``)::
+
+    SIGNOFF FAIL lamoni_encap (not signed off): 24 passed; failed: slack, electrical; open: clocks
+
+=========================================  ===============  ===============
+Sign-off, extracted wires                  Run 012          Run 013
+=========================================  ===============  ===============
+Setup, func SS (ps)                        -1.4             +9.7
+Hold, func FF (ps)                         -15.7 (10)       -0.7 (3)
+Slew over 0.32 ns at SS / TT / FF (pins)   371 / 95 / 14    10 / 0 / 0
+Worst slew at SS (ns)                      0.693            0.344
+Clock pins over 60 ps at TT                9 (91.3 ps)      8 (82.5 ps)
+Port register skew, SS (ps)                25.8             29.4
+IR drop VDD / VSS                          0.80% / 1.89%    0.91% / 2.06%
+Power at TT (mW)                           135.0            135.1
+=========================================  ===============  ===============
+
+Worst slack in the other views: setup +148.6 ps at TT and +218.9 ps at FF in func (both from
+``out_ready`` to the clock-gate enable of ``u_exit.g_column[3]``), and over +263 ps in shift;
+hold +11.1 ps at SS and +6.8 ps at TT in both modes. The three hold misses at FF are shift paths
+into SI pins of ``u_ring_cdc.ack_data`` (-0.7 ps worst, 1.7 ps in all). The remaining slack and
+electrical failures of this run are, beside those misses, pending rows of run 012 that no longer
+fail (setup at SS, slew at TT and FF), which the tool asks to remove; ``signoff/pending`` now holds
+this run's misses only.
+
+Project checks in the same command: ``SCAN PASS: 24 chains`` on the final netlist; cell check
+PASS on the synthesized, placed and final netlists (SLVT 12.37%, 10.18%, 9.85%; 73,456 leaf
+instances in the final netlist); clock report on ``10_cts.odb`` (placement wires): port registers
+43.3 ps from the mean at the slow corner and 22.6 ps at the fast, core utilization 51.6%; four-state
+simulation FAIL with only ``scan_out`` unknown (listed miss ``fourstate-final``).
+
 Why the repair stage's detailed route diverged
 ----------------------------------------------
 

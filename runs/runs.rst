@@ -143,10 +143,10 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
    * - 013
      - 7e092e4, flow ab29314
      - ``make signoff`` from a clean checkout; global route with slew margins and SRAM hold margin
-     - -56.7 (global route)
-     - -0.25 (global route)
-     - +10.0 (global route)
+     - +9.7 (sign-off; global route -56.7)
+     - 0 (global route -0.25)
+     - -0.7 (sign-off, FF)
      - 0
-     - \-
-     - \-
+     - 0
+     - 10,549
      - :doc:`013-clean-rebuild`

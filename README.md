@@ -7,7 +7,7 @@ waits between passes in a recirculation buffer, and leaves for the deparser as 1
 128 descriptor bits. The block is one flat level on ASAP7 at 1.0 GHz, built from a yield-approved
 cell list, with 22 SRAM macros. The switch holds four copies, one per packet pipeline.
 
-![Routed layout of run 012](doc/images/routed.png)
+![Routed layout of run 013](doc/images/routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), and the testbench plan in
@@ -20,10 +20,11 @@ lists the review findings and the test or run that covers each, and
 
 The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
-run 006. The design is **not signed off**: the first full `signoff run` on a routed database
-(run 012, flow of commit c593104, files of commit bda97bd) ended in SIGNOFF FAIL, with 25 checks
-passed and slack, clocks and electrical failed. Each failing item stands in
-[signoff/pending](signoff/pending) with its figure.
+run 006. The design is **not signed off**. `make signoff` has run from a clean checkout to its
+end (run 013, commit ab29314): synthesis, every stage to GDS, the project's checks and the full
+`signoff run` in both modes, which ended in SIGNOFF FAIL with 24 checks passed, slack and
+electrical failed and clocks open. Each remaining miss stands in [signoff/pending](signoff/pending)
+with its figure; the figures below are run 013's unless named otherwise.
 
 Closed:
 
@@ -31,78 +32,63 @@ Closed:
 * RTL at full size (`LAYER_BYTES` 40), reference model and self-checking testbench: all twelve
   runs pass, mutants and coverage pass (`make verify`).
 * Approved cell view and its netlist check, constraints for `func` and `shift`, synthesis.
-* Floorplan, pins, macros, power grid, scan flop swap and placement: setup met at SS with ideal
-  clocks. `signoff run --early` passes on the placed database, and the floorplan check passes.
-* On run 012's routed database, in the full sign-off run: routing (0 markers, 0 opens, 0 shorts,
-  signals on M2 to M7), drc, lvs, grid, IR drop (1.89% on VSS, 0.80% on VDD, limit 3%), power
-  (135 mW at TT), parasitics, equivalence of RTL and netlists, gate-level simulation, crossings,
-  placement, macros, constraints and exceptions pass; so do the project's scan shift simulation
-  (24 chains) and the cell check of the synthesized, placed and final netlists.
+* Floorplan, pins, macros, power grid, scan flop swap and placement; `signoff run --early` and
+  the floorplan check pass on the placed database.
+* Run 013, in the full sign-off run: setup met in every mode and corner (+9.7 ps at SS), routing
+  (0 markers, 0 antenna nets, signals on M2 to M7), drc, lvs, grid, IR drop (2.06% on VSS, 0.91%
+  on VDD, limit 3%), power (135.1 mW at TT), port register skew (29.4 ps, limit 50), slew at TT
+  and FF, parasitics, equivalence, gate-level simulation, crossings, placement, macros,
+  constraints and exceptions; the scan shift simulation (24 chains) and the cell check of every
+  netlist pass.
 
 Open:
 
-* Slack (run 012, extracted wires): setup -1.4 ps at SS on one endpoint of 22,995, from the
-  pipeline hold register `u_exit.hold` to the ring read data register; hold -15.7 ps at FF on 10
-  endpoints, in both modes. The repair stage on extracted wires (`flow/scripts/eco.tcl`) found
-  the same and would add 234 hold buffers and 79 slew buffers, but its detailed route does not
-  work on this design yet: the first run was stopped by the kernel for memory, and the second,
-  alone, reported two million markers at 30% of its first iteration and filled the memory, so it
-  was stopped. `make final` does not call it (runs/012-channel-rows.rst).
-* Electrical: 371 pins over the 0.32 ns slew limit at SS (95 at TT, 14 at FF), worst 0.693 ns.
-  89 of them are SE pins behind a hold buffer that the tree stage's hold repair put on
-  `scan_en`, which the later slew repairs skip while `scan_en` is held constant; most of the
-  rest are under 0.06 ns over.
-* Clocks: 9 of 9,466 clock pins over the 60 ps slew limit at TT, worst 91.3 ps at
-  `u_pass_ctrl.template_pass[59]`. Port registers pass (25.8 ps from the mean at SS, limit 50).
-* On global-route wires the output buffer's clock-gate enables, fed from `out_ready`, missed by up
-  to 71.7 ps; on extracted wires they pass, as every setup endpoint but one does
-  (runs/012-channel-rows.rst gives the cause).
-* Routing takes long: the router's first iteration leaves about 36,000 markers on this design
-  with either floorplan; run 012 converged in eight iterations, 2 h 42 min at 14 threads, the
-  later markers in the densest part of the north band (55% to 65% of the row area, y 140 to
-  180 um).
-* On the run-012 final netlist the four-state simulation fails, as `scan_out` (a chain's last
-  flop, not reset) is unknown after reset while the check counts it as a control output;
-  `in_ready`, `out_valid` and `ring_out_valid` are known. It stands as a listed miss
-  (`fourstate-final` in signoff/pending) until the check and the specification agree on
-  `scan_out`.
-* `make signoff` has not yet been run from a clean checkout to its end; the stages have run one
-  by one (runs 009 to 012), and run 012's final views were made by hand with the committed
-  scripts (runs/012-channel-rows.rst says why).
-* The instance count at global route (80,531, of which 7,994 taps and 15,821 repair buffers) is
-  well above the planned 50,000, at the narrowest allowed layer width.
+* Hold at FF: -0.7 ps on 3 of 22,993 endpoints (1.7 ps in all), shift paths into SI pins of
+  `u_ring_cdc.ack_data`, in both modes.
+* Slew at SS: 10 pins over 0.32 ns, worst 0.344 ns.
+* Clock pin slew at TT: 8 of 9,466 pins over 60 ps, worst 82.5 ps, on one leaf of the
+  `u_pass_ctrl` template clock gate.
+* The four-state simulation of the final netlist fails, as `scan_out` (a chain's last flop, not
+  reset) is unknown after reset while the check counts it as a control output; it stands as a
+  listed miss (`fourstate-final` in signoff/pending).
+* The repair stage on extracted wires (`flow/scripts/eco.tcl`) is not in `make final`: this
+  OpenROAD routes every net again after an ECO (runs/013-clean-rebuild.rst), which here costs a
+  full detailed route of about 2.5 hours. The repairs stay in the global-route stage.
+* The output buffer's clock-gate enables, fed from `out_ready`, miss by up to 56.7 ps on the
+  global-route estimate and pass on extracted wires.
+* Detailed routing takes 2 h 33 min at 14 threads (about 35,000 markers after the first
+  iteration, the later ones in the densest part of the north band).
+* The instance count (81,450 at global route, of which 7,994 taps) is well above the planned
+  50,000.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures from the runs named in [runs/runs.rst](runs/runs.rst): runs 005 to 007 on the RTL of
-commit c1ba496, run 008 on the RTL of commit 7e092e4 and the flow of commit 25c33d8, run 009 on
-the same RTL and the flow of commit bd69e1a, run 010 on the same RTL and the flow of commit
-68ccf9b, run 012 on the same RTL and the flow of commit c593104, and its sign-off run (signoff
-1.6d, files of commit bda97bd). Mutants and coverage are from signoff 1.6d on the RTL of commit
-7e092e4, the same in that run.
+Figures from run 013 (RTL of commit 7e092e4, flow of commit ab29314, signoff 1.6d), unless the
+row names another; [runs/runs.rst](runs/runs.rst) lists every run. Mutants and coverage are from
+signoff 1.6d on the RTL of commit 7e092e4.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup -1.4 ps on 1 of 22,995 endpoints, hold -15.7 ps at FF on 10, in sign-off on extracted wires; not signed off | run 012, sign-off |
-| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | `make verify`, commit 7e092e4 |
-| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | `make verify` |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup +9.7 ps; hold -0.7 ps at FF on 3 endpoints; not signed off | run 013, sign-off |
+| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 013, sign-off |
+| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 013, sign-off |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
-| Placed instances | about 50,000 | 66,954 cells placed and 7,994 taps; 80,531 instances at global route with the tree and repair buffers; 22 macros | run 012 |
-| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.88% final | run 012, cell check |
-| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 012, cell check |
-| Starting utilization | 48% | 48.0% at the floorplan, 50.8% placed | run 005 |
+| Placed instances | about 50,000 | 7,994 taps and 81,450 instances at global route; 73,456 leaf instances in the final netlist; 22 macros | run 013 |
+| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.85% final | run 013, cell check |
+| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 013, cell check |
+| Starting utilization | 48% | 48.0% at the floorplan, 51.6% after the tree | runs 005, 013 |
 | Core shape | about 1.6:1, long side north | 365.4 x 227.6 um (1.61:1) | run 005 |
-| Signal layers | M1 to M7, M8 and M9 power only | as set, checked by the floorplan check | `make check-floorplan` |
-| Scan chains | 24 of at most 500 | 23 chains of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | runs 006, 012 |
-| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.80% VDD, 1.89% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 012, sign-off |
+| Signal layers | M1 to M7, M8 and M9 power only | as set; routing check passes | run 013, sign-off |
+| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 013 |
+| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.91% VDD, 2.06% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 013, sign-off |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make verify`, signoff 1.6d |
 | Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `make verify`, signoff 1.6d |
-| Power at TT | (reported) | 135 mW, 117 mW of it the SRAMs (estimate) | run 012, sign-off |
-| Clock pin slew at TT | at most 60 ps | 91.3 ps, 9 of 9,466 pins over | run 012, sign-off |
-| Port register skew | within 50 ps of the mean | 25.8 ps at SS | run 012, sign-off |
-| Slew | at most 0.32 ns | 0.693 ns, 371 pins over at SS | run 012, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks, electrical fail | run 012, sign-off |
+| Power at TT | (reported) | 135.1 mW | run 013, sign-off |
+| Clock pin slew at TT | at most 60 ps | 82.5 ps, 8 of 9,466 pins over | run 013, sign-off |
+| Port register skew | within 50 ps of the mean | 29.4 ps at SS | run 013, sign-off |
+| Slew | at most 0.32 ns | 0.344 ns, 10 pins over at SS; TT and FF pass | run 013, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical fail; clocks open | run 013, sign-off |
 
 ## Tools
 
