@@ -90,3 +90,9 @@ min = 1.0
 [[goal]]
 figure = "bench_single_layer_latency_cycles"
 max = 12
+
+# outline at the starting utilization of 48%, fixed at RTL freeze (core 365.4 um x 227.6 um)
+[[goal]]
+figure = "die_area_um2"
+min = 85000
+max = 86700
