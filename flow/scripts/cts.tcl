@@ -73,8 +73,11 @@ estimate_parasitics -placement
 
 # Buffer long clock wires.
 # Leaves behind clock gates whose few flops lie far apart had 150 to 300 ps of clock slew
-# at TT on placement wires, against a limit of 60 ps.
-repair_clock_nets -max_wire_length $clock_wire_max
+# at TT on placement wires, against a limit of 60 ps. The register tree gets a shorter
+# limit than the SRAM taps, because in run 013 a BUFx12f leaf of u_pass_ctrl's template
+# gate over 68 um (seven flops, 3.2 kohm routed) reached 82.5 ps at TT.
+set leaf_wire_max 55
+repair_clock_nets -max_wire_length $leaf_wire_max
 estimate_parasitics -placement
 
 # Find the clock gate, if any, that drives a flop's branch

@@ -50,7 +50,10 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
 # Repair slew, capacitance and fanout on the routed wires.
 # The margins cover extraction: in run 012, inverters that met the slew limit here on 75 to
 # 90 um of wire reached 0.54 ns at SS on the routed wires, against 0.32 ns.
-set slew_margin 20
+# In run 013, long nets from small drivers (an OR4x2 over 133 um, an SDFHx2 over 124 um)
+# reached 0.344 ns on the routed wires after meeting 0.256 ns here, so the slew margin
+# covers that 34% miss.
+set slew_margin 35
 set cap_margin 20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
@@ -83,6 +86,54 @@ if {![regexp -line {^set_clock_uncertainty -hold ([\d.]+) \[get_clocks clk\]} $s
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
 if {[llength $sram_clock_pins] != 22} { error "found [llength $sram_clock_pins] SRAM clock pins, expected 22" }
 set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
+
+# Give scan hops between clock groups a larger hold margin too, on the capture flop's
+# clock pin. Such a hop sees the skew between two subtrees (a clock gate's and the
+# ungated tree, say), which this estimate put 10.7 ps too low in run 013: the hop from
+# u_shifter.g_column[3].shift1_q[229] to u_ring_cdc.ack_data[201]/SI read +10.0 ps here and
+# -0.7 ps at FF on the extracted wires.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return root }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return root }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "the clock of [$inst getName] is deeper than 64 cells"
+}
+
+proc scan_source {inst} {
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master]} { return $driver }
+        if {![regexp {^(BUF|HB)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set scan_hold_extra 12.0
+set hop_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set source [scan_source $inst]
+    if {$source eq "" || [clock_group $source] eq [clock_group $inst]} { continue }
+    lappend hop_clock_pins $pin
+}
+puts "Scan hops between clock groups: [llength $hop_clock_pins]"
+if {[llength $hop_clock_pins] == 0} { error "found no scan hop between clock groups" }
+set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $scan_hold_extra}] $hop_clock_pins
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
@@ -98,6 +149,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_clock_uncertainty -hold $clk_hold_uncertainty $sram_clock_pins
+set_clock_uncertainty -hold $clk_hold_uncertainty $hop_clock_pins
 global_route -start_incremental
 detailed_placement
 route_and_check -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

@@ -96,6 +96,23 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Order a half strip along x, keeping the flops of one clock group together in each window.
+# A hop between two groups (a clock gate's and the ungated tree, say) sees the skew between
+# their subtrees, and in run 013 such hops made the last hold misses.
+set group_window [dbu 20.0]
+proc sweep {entries order} {
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry inst x y
+        set group [[[$inst findITerm CLK] getNet] getName]
+        lappend keyed [list $inst $x $y [expr {$x / $::group_window}] $group]
+    }
+    set keyed [lsort -integer $order -index 1 $keyed]
+    set keyed [lsort -dictionary -index 4 $keyed]
+    set keyed [lsort -integer $order -index 3 $keyed]
+    return [lmap entry $keyed {lrange $entry 0 2}]
+}
+
 # Cut each clock's flops into horizontal strips, north to south, one strip a chain.
 # The chain runs east along the upper half of its strip and back west along the lower
 # half, so both of its ends lie at the west edge beside the scan pins.
@@ -116,11 +133,23 @@ dict for {clock members} $flops {
         set last [expr {($strip + 1) * $total / $strips - 1}]
         set members [lrange $placed $first $last]
         set half [expr {[llength $members] / 2}]
-        set upper [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-        set lower [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+        set upper [sweep [lrange $members 0 [expr {$half - 1}]] -increasing]
+        set lower [sweep [lrange $members $half end] -decreasing]
         dict set chains [lindex $indices $strip] [list $clock [lmap entry [concat $upper $lower] {lindex $entry 0}]]
     }
 }
+
+# Count the hops between clock groups
+set hops 0
+dict for {chain entry} $chains {
+    set previous ""
+    foreach inst [lindex $entry 1] {
+        set group [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $group ne $previous} { incr hops }
+        set previous $group
+    }
+}
+puts "Scan hops between clock groups: $hops"
 
 # Keep a synchronizer's first stage off the chain end, where it would drive scan_out
 set first_stage {\.u_\w*sync\w*\.meta\\?\[\d+\\?\]}
@@ -160,6 +189,8 @@ proc output_net {inst pin} {
 
 # Place a new cell beside a west pin; detailed placement legalizes it
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set scan_out_gate [$db findMaster AND2x4_ASAP7_75t_L]
+set scan_enable [port_net scan_en]
 set core [$block getCoreArea]
 proc place_near_port {inst port} {
     global core
@@ -168,7 +199,7 @@ proc place_near_port {inst port} {
     $inst setPlacementStatus PLACED
 }
 
-# Stitch each chain from its scan_in buffer to its scan_out buffer
+# Stitch each chain from its scan_in buffer to its scan_out gate
 set removed_ties 0
 dict for {chain entry} $chains {
     lassign $entry clock order
@@ -190,33 +221,34 @@ dict for {chain entry} $chains {
         set previous [output_net $flop QN]
     }
 
-    # Drive scan_out from the last QN and drop its tie cell
+    # Gate scan_out with scan_en and drop its tie cell.
+    # The chains end on flops without reset, so an ungated scan_out would be unknown after
+    # reset in func mode. Through the gate it is 0 whenever scan_en is low, as the RTL's tie.
     set output [port_net "scan_out\[$chain\]"]
     set driver ""
     foreach iterm [$output getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} {
-        if {$driver ne ""} {
-            odb::dbInst_destroy $driver
-            incr removed_ties
+    if {$driver eq ""} { error "scan_out\[$chain\] has no driver" }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+        set tie_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] != 1} {
+            error "the buffer on scan_out\[$chain\] is not driven by a tie cell of its own"
         }
-        set driver [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-        [$driver findITerm Y] connect $output
-        place_near_port $driver "scan_out\[$chain\]"
-    } elseif {![string match BUF* [[$driver getMaster] getName]]} {
-        error "scan_out\[$chain\] is driven by [[$driver getMaster] getName]"
-    }
-    set tie_net [[$driver findITerm A] getNet]
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $previous
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        if {![string match TIE* [[$tie getMaster] getName]]} { error "scan_out\[$chain\] was driven by [$tie getName]" }
-        odb::dbInst_destroy $tie
+        set driver [[lindex [$tie_net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
         odb::dbNet_destroy $tie_net
-        incr removed_ties
     }
+    if {![string match TIE* $master]} { error "scan_out\[$chain\] is driven by $master, not a tie cell" }
+    odb::dbInst_destroy $driver
+    incr removed_ties
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+    [$gate findITerm Y] connect $output
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    place_near_port $gate "scan_out\[$chain\]"
     puts [format "Chain %2d: %-8s %3d flops, parity %s" $chain $clock [llength $order] \
         [expr {[llength $order] % 2 ? "odd" : "even"}]]
 }
