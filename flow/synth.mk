@@ -19,11 +19,12 @@ $(CELLLIST_DIR)/removed.txt: scripts/celllist/build_celllist.py
 
 # Synthesis inputs by content
 # The stamp is rewritten only when the hash of the inputs changes, so a touched but unchanged file starts no new run.
+# Sources are listed relative to the checkout, so a clone elsewhere with the same files starts none either.
 $(SYNTH_DIR)/inputs.sha256: $(CELLLIST_DIR)/removed.txt FORCE
 	@mkdir -p $(@D)
 	@sources=$$($(PYTHON) flow/synth/design_files.py $(DESIGN_JSON) files) || exit 1; \
 	{ \
-	  sha256sum $(DESIGN_JSON) $$sources; \
+	  sha256sum $(DESIGN_JSON) $$(echo "$$sources" | sed "s|$(CURDIR)/||g"); \
 	  sha256sum flow/synth.mk flow/synth/config.mk flow/synth/cells_latch.v flow/constraints/lamoni_encap_func.sdc; \
 	  sha256sum $(CELLLIST_DIR)/*_SS_*.lib $(CELLLIST_DIR)/dont_use.txt; \
 	  for macro in $(SYNTH_MACROS); do \
