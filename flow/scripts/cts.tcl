@@ -73,11 +73,58 @@ estimate_parasitics -placement
 
 # Buffer long clock wires.
 # Leaves behind clock gates whose few flops lie far apart had 150 to 300 ps of clock slew
-# at TT on placement wires, against a limit of 60 ps. The register tree gets a shorter
-# limit than the SRAM taps, because in run 013 a BUFx12f leaf of u_pass_ctrl's template
-# gate over 68 um (seven flops, 3.2 kohm routed) reached 82.5 ps at TT.
-set leaf_wire_max 55
-repair_clock_nets -max_wire_length $leaf_wire_max
+# at TT on placement wires, against a limit of 60 ps.
+repair_clock_nets -max_wire_length $clock_wire_max
+estimate_parasitics -placement
+
+# Split wide leaves with a twin of their buffer.
+# The twin hangs on the same net as the leaf buffer, so its flops keep their insertion, and
+# takes the half of the flops on the far side of the median. A shorter wire limit for
+# repair_clock_nets split the trunks instead and put 60 ps on the mean insertion. In run
+# 013 a BUFx12f leaf of u_pass_ctrl's template gate over 68 um (seven flops, 3.2 kohm
+# routed) reached 82.5 ps at TT.
+set leaf_span_max [dbu 55.0]
+set leaf_twins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        } else {
+            set driver ""
+            break
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} { continue }
+    if {[[$driver getMaster] getName] ni $clock_buffers} { continue }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span_max} { continue }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    incr leaf_twins
+    set twin [odb::dbInst_create $block [$driver getMaster] clock_leaf_twin_$leaf_twins]
+    set twin_net [odb::dbNet_create $block clock_leaf_net_$leaf_twins]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $half {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / double([llength $half]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $half {lindex $sink 2}]] / double([llength $half]))}]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+}
+puts "Split $leaf_twins clock leaves wider than [microns $leaf_span_max] um"
 estimate_parasitics -placement
 
 # Find the clock gate, if any, that drives a flop's branch
