@@ -38,7 +38,10 @@ scan_out          24     out  see note  Scan chain outputs
 Scan chains 0 to 22 hold ``clk`` flip-flops and chain 23 holds the ``ring_clk`` flip-flops. Each
 chain's ``scan_in`` and ``scan_out`` bits are timed on the clock of its flip-flops. In functional
 mode ``scan_en`` must be held low. The RTL ties ``scan_out`` low, and the chains are stitched in
-the layout.
+the layout. Each ``scan_out`` bit is the chain's last flip-flop gated by ``scan_en`` (an AND gate
+added by the stitching stage), so in functional mode every ``scan_out`` bit is 0 from power-up,
+also while the flip-flops at the chain ends are still unknown after reset. In shift mode the bit
+follows the chain.
 
 Parser input
 ------------

@@ -76,4 +76,4 @@ reason = "the read data is held stable while ack is high and copied by the node 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low, and the layout gates each scan_out with scan_en, so it is 0 whenever scan_en is low"
