@@ -126,3 +126,119 @@ set core_area [expr {[$core dx] * [$core dy] / $scale / $scale}]
 puts ""
 puts [format "Core utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# Find the clock gate above a clk flop.
+# Every cell between the flop and the clk port must be a buffer or a clock gate. Any other
+# cell stops the report, because a flop left out of its group would change the split below.
+proc clock_gate_of {iterm} {
+    set flop [[$iterm getInst] getName]
+    set net [$iterm getNet]
+    set gate ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { error "cannot classify $flop: its clock path ends at an unconnected pin" }
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            if {[[lindex $ports 0] getName] ne "clk"} {
+                error "cannot classify $flop: its clock comes from port [[lindex $ports 0] getName]"
+            }
+            return $gate
+        }
+        set drivers {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { lappend drivers [$pin getInst] }
+        }
+        if {[llength $drivers] != 1} {
+            error "cannot classify $flop: clock net [$net getName] has [llength $drivers] drivers"
+        }
+        set driver [lindex $drivers 0]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {$gate eq ""} { set gate [$driver getName] }
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[is_buffer $master]} {
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal]} { set net [$pin getNet] }
+            }
+        } else {
+            error "cannot classify $flop: its clock passes through [$driver getName] ($master)"
+        }
+    }
+    error "cannot classify $flop: no clk port within 64 cells"
+}
+
+proc is_buffer {master} {
+    if {![dict exists $::buffer_masters $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        dict set ::buffer_masters $master [expr {$cell ne "" && [$cell is_buffer]}]
+    }
+    return [dict get $::buffer_masters $master]
+}
+set buffer_masters {}
+
+proc spread {arrivals} {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    return [list $low [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $high]
+}
+
+# Group the clk flops by clock gate, the ungated ones under ""
+set groups {}
+set everything {}
+set gated {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+    set gate [clock_gate_of $iterm]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend groups $gate $arrival
+    lappend everything $arrival
+    if {$gate ne ""} { lappend gated $arrival }
+}
+if {![dict exists $groups ""]} { error "no clk flop is ungated" }
+set ungated [dict get $groups ""]
+
+# Report the ungated and gated flops apart
+puts ""
+puts "Clock gates at the $corner corner, clk flops, late; wires $wires"
+puts [format "%-10s %6s %9s %9s %9s %9s" flops count "min ps" "mean ps" "max ps" "skew ps"]
+foreach {name arrivals} [list ungated $ungated gated $gated all $everything] {
+    if {[llength $arrivals] == 0} { continue }
+    lassign [spread $arrivals] low mean high
+    puts [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f" $name [llength $arrivals] $low $mean $high \
+        [expr {$high - $low}]]
+}
+
+# List each gate's group against the ungated mean
+lassign [spread $ungated] ungated_low ungated_mean ungated_high
+set rows {}
+dict for {gate arrivals} $groups {
+    if {$gate eq ""} { continue }
+    lassign [spread $arrivals] low mean high
+    lappend rows [list $gate [llength $arrivals] $low $mean $high [expr {$mean - $ungated_mean}] \
+        [expr {$high - $low}]]
+}
+set means_low $ungated_mean
+set means_high $ungated_mean
+if {[llength $rows] > 0} {
+    puts ""
+    puts [format "%-48s %6s %9s %9s %9s %9s %9s" gate flops "min ps" "mean ps" "max ps" "offset ps" "skew ps"]
+    foreach row [lsort -real -index 5 $rows] {
+        puts [format "%-48s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
+    }
+    set means_low [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 3}]]
+    set means_high [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
+}
+
+# Split the skew into the ungated spread, the group means beyond it and the flops beyond those.
+# The parts are rounded before the last is taken as the remainder, so they add up to the
+# skew printed above.
+lassign [spread $everything] all_low all_mean all_high
+set reach_low [expr {min($ungated_low, $means_low)}]
+set reach_high [expr {max($ungated_high, $means_high)}]
+set total [format %.1f [expr {$all_high - $all_low}]]
+set ungated_part [format %.1f [expr {$ungated_high - $ungated_low}]]
+set offset_part [format %.1f [expr {($ungated_low - $reach_low) + ($reach_high - $ungated_high)}]]
+set inside_part [expr {$total - $ungated_part - $offset_part}]
+puts ""
+puts [format "clk skew %.1f ps: ungated spread %.1f ps, group means beyond it %.1f ps, spread inside groups %.1f ps" \
+    $total $ungated_part $offset_part $inside_part]
