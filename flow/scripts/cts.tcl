@@ -434,9 +434,8 @@ estimate_parasitics -placement
 # Repair hold at both corners.
 # scan_en is freed from its case analysis here so that the shift paths into SI get hold
 # buffers too, and held again afterwards because shift is timed at 10 ns in its own mode.
-# Its own paths to SE are left out, as in the global-route stage: both modes hold it
-# constant, and a hold buffer on it (run 012) drove 89 SE pins at 0.69 ns of slew, which
-# the later slew repairs never see while scan_en is constant.
+# Its own paths to SE are left out here: a hold buffer on it (run 012) drove 89 SE pins at
+# 0.69 ns of slew, so they are repaired at global route, where slew repair follows.
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

@@ -67,9 +67,11 @@ report_slack "After design repair"
 # 50 ps against the global-route estimate. Hold keeps its margin: at 30 ps, 9,007 endpoints
 # fell short and the repair ran for over 25 minutes without end, so the last hold is left to
 # the repair stage on the extracted wires.
-# scan_en is freed from its case analysis for hold, as in the tree stage, so that the
-# shift paths into SI keep their hold buffers. Its own paths to SE are left out, because
-# both modes hold it constant.
+# scan_en is freed from its case analysis for hold, so that the shift paths into SI and
+# its own paths to the SE pins get hold buffers. The shift mode times scan_en (run 013's
+# layout missed hold on 26 SE pins by up to 27.8 ps at FF there). Its setup is left out,
+# because against the 1 ns clock of these constraints its 4.5 ns shift budget reads as a
+# miss that would stop the hold repair.
 set grt_setup_margin [expr {$setup_margin + 50.0}]
 repair_timing -setup -setup_margin $grt_setup_margin
 # The SRAM inputs get a larger hold margin, as a clock uncertainty on the SRAM clock pins
@@ -135,7 +137,7 @@ puts "Scan hops between clock groups: [llength $hop_clock_pins]"
 if {[llength $hop_clock_pins] == 0} { error "found no scan hop between clock groups" }
 set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $scan_hold_extra}] $hop_clock_pins
 unset_case_analysis [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
