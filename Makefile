@@ -37,7 +37,7 @@ ci: verify fourstate ci-flow early check-floorplan check-cells
 
 # Full rebuild to GDS, the project's own checks on the final views, and sign-off.
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS = scan-shift fourstate-final clock-report check-cells
+OWN_CHECKS = scan-shift fourstate-final clock-report shift-report check-cells
 
 signoff: final
 	@failed=""; \

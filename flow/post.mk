@@ -49,6 +49,19 @@ clock-report: $(CLOCK_REPORT_ODB)
 	    sed -n '/^Clock arrival/,$$p' $(PNR_DIR)/reports/clock_$$corner.log | tee $(PNR_DIR)/reports/clock_$$corner.rpt; \
 	done
 
+# Shift-mode timing of the final views, with scan_en's paths to the SE pins, one corner a session.
+# final.spef is the flow's own extraction; sign-off extracts its own wires.
+shift-report: $(PNR_DIR)/12_final.odb
+	@mkdir -p $(PNR_DIR)/reports
+	@for corner in slow fast; do \
+	    SHIFT_REPORT_ODB=$(PNR_DIR)/12_final.odb SHIFT_REPORT_SPEF=$(PNR_DIR)/final.spef \
+	    SHIFT_REPORT_CORNER=$$corner SHIFT_REPORT_SDC=flow/constraints/lamoni_encap_shift.sdc \
+	        $(PNR_OPENROAD) scripts/shift_report.tcl > $(PNR_DIR)/reports/shift_$$corner.log 2>&1 \
+	        || { tail -5 $(PNR_DIR)/reports/shift_$$corner.log; exit 1; }; \
+	    sed -n '/^Shift mode at/,$$p' $(PNR_DIR)/reports/shift_$$corner.log > $(PNR_DIR)/reports/shift_$$corner.rpt; \
+	    grep "^Shift mode at" $(PNR_DIR)/reports/shift_$$corner.rpt || { echo "shift-report: no summary line"; exit 1; }; \
+	done
+
 # Shift simulation of every chain on the final netlist
 scan-shift: $(PNR_DIR)/12_final.odb
 	bash scripts/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/chains.txt
@@ -77,4 +90,4 @@ scan-stitch-cases: $(PNR_DIR)/8_place.odb
 	        $(PNR_OPENROAD) flow/scripts/scan_stitch.tcl || exit 1; \
 	done
 
-.PHONY: scan_stitch cts grt route final clock-report scan-shift scan-shift-cases scan-stitch-cases
+.PHONY: scan_stitch cts grt route final clock-report shift-report scan-shift scan-shift-cases scan-stitch-cases

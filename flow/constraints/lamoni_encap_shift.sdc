@@ -15,9 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en at 1 so that the shift paths through the scan inputs are timed. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the flow's own reports leave the gated registers untimed in this mode, while sign-off times them.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -64,6 +61,17 @@ set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_arrival -max 4500 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
+
+# scan_en on ring_clk too.
+# scan_en also drives the ring node's scan flops and scan_out[23], so it gets the ring_clk
+# input delays besides those on clk. Its clk-referenced paths into ring_clk and its
+# ring_clk-referenced paths into clk are not crossings of the design: each domain's SE pins
+# are timed against that domain's own clock.
+set_input_delay {*}$ring_arrival -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_en]
+set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+set_false_path -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $scan_enable_loads -to [get_clocks clk]
 
 # Ring scan chain on ring_clk
 set_input_delay {*}$ring_arrival -max 4500 $ring_scan_in
