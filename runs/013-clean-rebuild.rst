@@ -155,3 +155,50 @@ an ECO, whatever was kept, and on this design an ECO costs a full detailed route
 14 threads in run 012). The two million markers of run 012's repair stage are not reproduced at
 that size, so their cause is still not known. The slack and slew repairs therefore stay in the
 global-route stage, with margins taken from run 012's extracted figures.
+
+The gcd trial above is corrected by a later one on the same example: with one net's wires
+destroyed, track assignment again gave the first route's 1,464 and 917 wires, yet 435 of the 440
+untouched nets kept identical wires. The router does keep existing wires; what it repeats is the
+sweep of its first iterations over the whole die.
+
+The repair stage on the routed wires
+------------------------------------
+
+Run 012's repair stage (``logs/eco.out`` of that trial) legalized 325 new or resized cells with
+72,503 held, and the global router rerouted 594 of the 642 touched nets. The detailed router then
+loaded every net and guide, as in a full route::
+
+    ECO: 325 new or resized cells legalized, 72503 cells held
+    ECO: 642 nets to route again
+    Number of nets: 77118
+    Number of guides: 896527
+    Done with 401405 vertical wires ... and 297042 horizontal wires
+
+Its first iteration reached 1,707,872 markers at 20% and 3,264,198 at 60% (45.7 GB), where the
+full route's whole first iteration ended at 36,073, and it was stopped there. No DRT-1231 (pin
+without access point) appears in its log. The same log holds 46 STA-1652 warnings such as
+``pin clock_gate_delay_4:8 not found``: the tree stage gives a gate's delay buffer and its output
+net the same name (``clock_gate_delay_1``, ``_4`` and ``_8``), so the SPEF reader takes the net's
+only internal node for a pin of the instance and drops the driver-to-gate wire of those three
+nets. The final stage renames such nets (``Renamed 3 nets that shared an instance's name``), so
+sign-off and the later views read every net.
+
+The stage was tried again on this run's ``12_final.odb`` with four threads (sign-off's SPEF per
+corner, 16 slew buffers, 390 hold buffers at a 12 ps margin, 407 cells legalized with 73,433 held,
+813 nets' wires destroyed, 766 nets rerouted globally without overflow). Pin access took 13 min
+with no pin lacking an access point, and track assignment again covered every guide (405,695 and
+300,301 wires). The first iteration reached 10% after 10 min at 20.3 GB and passed the 25 GB
+limit set for the trial, so it was stopped after 34 min. A control run on the same database with
+no edits and one net's wires destroyed behaved the same (10% after 10 min, 26.8 GB when stopped).
+The cost is the router's on this database, not the edits': an ECO here needs the memory and
+about the time of a full detailed route. ``eco.tcl`` therefore stays out of ``make final``, and
+the repairs stay in the pre-route stages.
+
+Sign-off again with the pending file
+------------------------------------
+
+``signoff run`` on this run's final views with the pending file as this run left it (signoff
+1.6d, seven jobs, 1 h 29 min) gave SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical
+are open. Each of the six pending timing rows matched a failure, and no row was left without
+one, so none was removed. ``goals`` passes on the outline goal (die area 85,853 um2, between
+85,000 and 86,700).
