@@ -35,12 +35,13 @@ fourstate: build/synth/synth.done
 # Everything that CI runs on a landing
 ci: verify fourstate ci-flow early check-floorplan check-cells
 
-# Full rebuild to GDS, the project's own checks on the final views, and sign-off.
+# Full rebuild to GDS, the hand-off views, the project's own checks on the final views, and sign-off.
 # Every step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS = scan-shift fourstate-final clock-report shift-report check-cells
 
 signoff: final
 	@failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_NETLISTS="$(SYNTH_DIR)/lamoni_encap.v $(PNR_DIR)/8_place.v $(PNR_DIR)/final.v" \
 	        || failed="$$failed $$check"; \

@@ -8,4 +8,5 @@ lamoni-encap
    interface
    verification
    integration
+   pin_order
    design_review

@@ -8,25 +8,162 @@ and connect a copy at the top level.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the repository and the installed ASAP7 kit into
-``build/handoff/``, from the final routed database. Until that database exists the target stops
-at its first step, and the README says which views have been built.
+The block is handed to chip integration as a set of views written from its final routed database.
+``make handoff`` builds them into ``build/handoff/``, reads each one back and fails if a view is
+missing or disagrees with the netlist, the die or the block's own timing. Its logs, the derived
+constraints and the block's timing figures go to ``build/handoff_work/``. ``make signoff`` runs it
+after the final views.
 
-============================  ==============================================================
-View                          Contents
-============================  ==============================================================
-``lamoni_encap.gds``          Layout, streamed with the kit's layer map
-``lamoni_encap.lef``          Abstract: outline, pins, and obstructions on M1 to M7
-``lamoni_encap_SS.lib`` etc.  Timing views for SS, TT and FF, one corner per session, written
-                              without the constraints' driving cell, so the top's own drivers
-                              and clock tree count once
-``lamoni_encap.v``            Final netlist, scan inserted
-``lamoni_encap_CORNER.spef``  Extracted parasitics for each corner
-``lamoni_encap_func.sdc``     Constraints of functional mode (also ``_shift``)
-``pins.tcl``                  Pin order of the north and west edges
-``build_celllist.py``         Script that builds the approved cell view
-``runs.rst``                  Runs table
-============================  ==============================================================
+By default the target reads ``final.odb``, ``final.gds``, ``final.v`` and ``final.def`` from
+``build/pnr/`` and runs the flow up to them if needed. To build the views from a routed database in
+another folder, you name that folder and the cell view that it was built with::
+
+    make handoff HANDOFF_SOURCE=/path/to/pnr CELLLIST_DIR=/path/to/celllist
+
+``HANDOFF_DIR`` moves the output, and ``HANDOFF_THREADS`` (3 by default) sets OpenROAD's threads.
+Each OpenROAD session takes about 2 GB.
+
+==============================  ===========================================================
+View                            Contents
+==============================  ===========================================================
+``lamoni_encap.gds``            Layout, streamed with the kit's layer map (SRAMs empty)
+``lamoni_encap.lef``            Abstract: die outline, pins, supply straps and obstructions
+``lamoni_encap_SS.lib``         Timing view at SS, also ``_TT`` and ``_FF``
+``lamoni_encap_SS.spef``        Extracted parasitics for the SS view, also ``_TT`` and ``_FF``
+``lamoni_encap.v``              Final netlist, scan inserted
+``lamoni_encap_func.sdc``       Constraints of functional mode
+``lamoni_encap_shift.sdc``      Constraints of scan shift mode
+``lamoni_encap_pins.csv``       Pin order, also in :doc:`pin_order`
+``build_celllist.py``           Script that builds the approved cell view
+``runs.rst``                    Runs table
+==============================  ===========================================================
+
+Abstract
+~~~~~~~~
+
+The abstract is 369.738 um by 232.200 um, the die of the routed block. Signal pins are on M5 at the
+north edge and on M4 at the west edge, each at the edge of the die. M1 to M7 are obstructed over
+the whole die, so the top routes no signal across the block.
+
+VDD and VSS are ports on both M8 and M9. Their shapes are the block's own straps (1.6 um wide,
+10.8 um pitch), and M8 and M9 are obstructed everywhere else, kept clear of the straps by each
+layer's minimum spacing. The top can therefore put its grid on M8 and M9 over the block only where
+it lies on the block's straps of the same net.
+
+OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` alone does not give this. It covers the
+bounding box of the block's shapes on every layer, M8 and M9 included, and leaves a strip of about
+2 um along the south and east edges open on M1 to M7. The build therefore keeps its signal pins and
+writes the supply ports and obstructions from the database itself (``scripts/handoff_views.tcl``).
+Cut layers and implant layers carry no obstruction.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written by ``write_timing_model`` in an OpenROAD session of its own, with that
+corner's approved cells, the SRAMs' views and the parasitics extracted in the same session. With
+several corners loaded, the fast view would get the slow corner's clock-to-output and hide hold
+misses at the top.
+
+The views are written from a copy of ``lamoni_encap_func.sdc`` that the build makes without its
+``set_driving_cell`` and ``set_load`` lines. ``write_timing_model`` counts an input's driving cell
+into every arc from that input, the clock's too, which would make hold at the top read better than
+it is. It also builds each clock-to-output table on an arrival that already drives the constraints'
+5 fF, so a top that applies its own load would count the load twice (20 ps at FF). Your own
+constraints give the drivers and loads at the top.
+
+Each view holds, for every input that reaches a register, one setup and one hold value against
+``clk`` or ``ring_clk``, measured from the port with the block's clock tree inside. Each output has a
+clock-to-output table over its load. ``clk`` and ``ring_clk`` also carry the tree's shortest and
+longest insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). Note the following before
+you time the top with these views:
+
+* The views hold no derates. ``write_timing_model`` sets the constraints' derates aside, so you must
+  apply your own on-chip variation to the block's arcs (5% on the cells and wires, 10% on the SRAMs'
+  typical-only views, as the block is timed).
+* Each output has one clock-to-output arc, the latest arrival. Hold at the top against an output is
+  therefore optimistic by the spread between the latest and the earliest arrival, which the check
+  reports for each corner (up to 109 ps at SS and 76 ps at FF on run 013). Keep that margin at the
+  receiver, or time hold flat with the netlist and parasitics.
+* Setup and hold are single values, taken with an ideal transition at the port. A slow driver at the
+  top slows the first gate inside the block, which the view does not see.
+* The views describe functional mode only. Scan shift at the top is timed flat from the netlist,
+  the parasitics and ``lamoni_encap_shift.sdc``.
+* VDD and VSS appear in the views as input pins without timing. Leave them unconnected in a timing
+  netlist.
+* In run 013, 18 bits of ``in_desc`` (30 to 47) drive nothing inside the block, so they have no arcs.
+
+Parasitics
+~~~~~~~~~~
+
+Each corner's session extracts the routed block with the platform's OpenRCX rules
+(``rcx_patterns.rules``). These rules hold one process corner, so the three files hold the same
+parasitics, as sign-off also uses one set for ASAP7. The files are written once per corner so
+that each view and its parasitics come from the same session. The extracted nets annotate every
+driver except those that drive nothing (unused ``in_desc`` bits and SRAM read bits).
+
+Pin order
+~~~~~~~~~
+
+``scripts/pin_order.tcl`` writes the pin order from the routed database: every signal pin with its
+direction, edge, layer and centre. The north edge is listed from west to east, which is the order
+of the parser's and deparser's pins, and then the west edge from north to south. The script fails
+unless each edge holds its ports in the order given under Pins below, every bus from bit 0
+upwards. It writes ``lamoni_encap_pins.csv`` and the page :doc:`pin_order`, which is committed
+with its note that it is generated.
+
+Checks
+~~~~~~
+
+``make handoff`` ends with these checks, at every corner. A view that is missing or empty fails,
+and so does a missing section of the block's figures.
+
+* The LEF and each Liberty file load in OpenROAD. Their pin names, directions and bus widths match
+  the ports of the final netlist.
+* The LEF's size equals the die in the routed DEF. Every signal pin is on one layer of M1 to M7 and
+  reaches the edge, the supplies are on M8 and M9 only, M1 to M7 are obstructed over the die, and
+  M8 and M9 are obstructed everywhere but on the straps, without covering them.
+* The abstract and the timing view are linked into a wrapper, as the top will link them. Each
+  setup and hold value and each clock-to-output at a 5 fF load is then compared with the block's
+  own figure at the same corner.
+
+The block's figures come from a separate session that reads the routed database, the handed-off
+parasitics and the functional constraints without ``set_driving_cell``, so that its outputs drive
+the same 5 fF. For every input, setup is the data delay from the port minus the capture clock
+latency plus the register's setup time, and hold is the latency minus the data delay plus the hold
+time, at the register that gives the largest value. For every output, clock-to-output is the
+latest arrival from any register. Uncertainty and reconvergence credit are left out on both sides,
+since the view has neither.
+
+Because the view holds no derates while the block's figures carry them, each block figure must be
+no better than the view's and worse by at most 6% of the delays along its path (data delay plus
+clock latency, or the whole arrival) plus 2 ps. The derates change each delay by 5%, which is at
+most 5.3% of the derated delay, and the 2 ps cover rounding and the interpolation of the output
+load. A figure outside that band fails.
+
+On the routed database of run 013 every corner passed. Each corner compared 1,556 figures (173
+setup, 173 hold and 1,210 clock-to-output values), and the block was worse than its view by the
+amounts below, in picoseconds. The last column is the largest spread between the latest and the
+earliest arrival at an output, which the views do not carry.
+
+======  ============  ============  ===============  =================
+Corner  Setup         Hold          Clock to output  Output spread
+======  ============  ============  ===============  =================
+SS      20.6 to 49.8  19.1 to 31.6  25.3 to 40.8     109.3
+TT      15.3 to 36.1  14.7 to 24.9  19.1 to 30.9     89.4
+FF      12.3 to 28.7  12.5 to 21.2  15.5 to 25.0     76.0
+======  ============  ============  ===============  =================
+
+``make handoff-cases`` shows that the check fails on damaged views. Each case links a copy of the
+hand-off folder, damages one file and runs the check at SS, which must end with ``HANDOFF FAIL``.
+
+=============================  ==============================================================
+Case                           Damage
+=============================  ==============================================================
+``lef_pin_renamed``            ``out_valid`` renamed in the LEF
+``liberty_missing``            TT timing view removed
+``liberty_setup_shifted``      Setup of ``in_desc[0]`` lowered by 60 ps in the SS view
+``block_hold_missing``         Hold section removed from the block's figures
+=============================  ==============================================================
 
 Pins
 ----
@@ -35,7 +172,7 @@ All packet pins are on the north edge, from west to east: ``in_desc`` bits 0 to 
 ``in_valid`` and ``in_ready``, then ``out_stack`` bytes 0 to 127, then ``out_desc``, then
 ``out_valid`` and ``out_ready``. This is the order of the parser's and deparser's pins, so the
 wires between the blocks do not cross. Clocks, resets, the ring, ``ring_node_id`` and scan are on
-the west edge beside the north band. ``flow/scripts/pins.tcl`` gives the exact order and layers.
+the west edge beside the north band. :doc:`pin_order` gives every pin's edge, layer and position.
 
 Clocks and resets
 -----------------
