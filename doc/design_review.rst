@@ -219,3 +219,91 @@ holds, a hold during a ring table write, a hold after a head read, the bank rule
      - The measure is defined: from the taking edge to the first edge with ``out_valid`` high,
        8 cycles.
      - ``workload`` (figure ``single_layer_latency_cycles``)
+
+Closure of the routed block
+---------------------------
+
+These cases come from sign-off of the routed block (runs 012 and 013) and from reading the flow
+against it. Sign-off items are named as ``signoff`` reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Scan hops from a flop under one clock gate to a flop under another (or the ungated tree)
+       see the skew between the two subtrees. In run 013 three such hops into
+       ``u_ring_cdc.ack_data`` SI pins missed hold by up to 0.7 ps at FF after global route had
+       repaired them to +10.0 ps on its estimate. The launch flop was clocked at 226.2 ps behind a
+       shifter gate, the capture flop at 273.2 ps on the ungated tree.
+     - Serious
+     - Stitching orders each half strip by 20 um windows and by clock group within a window
+       (3,162 hops between groups fall to 1,291), and global route gives the remaining hops
+       12 ps more hold margin at the capture clock pin.
+     - Sign-off ``slack`` hold/func/FF and hold/shift/FF (run 014)
+   * - C2
+     - Long nets from small drivers (an OR4x2 over 133 um, an SDFHx2 over 124 um) met slew on
+       the global-route estimate after a 20% margin and reached 0.344 ns at SS on the routed
+       wires, against 0.32 ns.
+     - Serious
+     - Global route repairs slew with a 35% margin, the estimate's measured miss.
+     - Sign-off ``electrical`` slew/func/SS and slew/shift/SS (run 014)
+   * - C3
+     - A leaf of ``u_pass_ctrl``'s template clock gate drove seven flops over 42 by 24 um from one
+       BUFx12f, and its routed wire (3.2 kohm) gave 82.5 ps of clock pin slew at TT, against
+       60 ps. A shorter wire limit for ``repair_clock_nets`` buffered the trunks instead and put
+       60 ps on the mean insertion.
+     - Serious
+     - The tree stage splits each leaf whose flops span more than 55 um with a twin of its buffer
+       on the same net (seven leaves in run 014), so insertion stays where it was.
+     - Sign-off ``clocks`` slew/func/TT and slew/shift/TT (run 014)
+   * - C4
+     - ``scan_out`` is the last flop of a chain, which has no reset, so it was unknown for 300
+       cycles after reset in functional mode.
+     - Minor
+     - Stitching drives each ``scan_out`` through an AND gate with ``scan_en``, so it is 0 in
+       functional mode, as the RTL's tie.
+     - ``make fourstate-final`` (run 014); equivalence with ``scan_en`` at 0
+   * - C5
+     - Both modes held ``scan_en`` by case analysis, so its net to about 9,500 SE pins and the
+       clock gates' test enables was never timed. Freed in shift on run 013's layout, 26 SE pins
+       missed hold by up to 27.8 ps at FF, and its paths into the ring node are crossings that
+       cannot meet the 1 ns bound with the 4.5 ns shift input budget.
+     - Serious
+     - The shift constraints time ``scan_en`` in the ``clk`` domain and hold it at the ring node's
+       SE pins and the ``scan_out[23]`` gate. Global route repairs hold on its paths.
+       ``make shift-report`` shows its setup and hold at the SE pins.
+     - Sign-off ``slack`` in shift mode and ``make shift-report`` (run 014); the ring node's SE
+       pins stay untimed
+   * - C6
+     - A post-route repair stage costs a full detailed route: the router sweeps the whole die in
+       its first iterations, and on this block it needed over 25 GB at four threads with no edit
+       at all.
+     - Minor
+     - Repairs stay in the pre-route stages, with margins measured against extraction.
+     - Run 013 record (repair stage on the routed wires)
+   * - C7
+     - The tree stage gives a gate's delay buffer and its output net the same name, so a SPEF
+       reader drops the driver-to-gate wire of three nets.
+     - Minor
+     - The final stage renames such nets before it writes the views.
+     - Final stage log (``Renamed 3 nets that shared an instance's name``)
+   * - C8
+     - The clock tree misses the plan's 40 ps of skew and 300 ps of insertion (130.6 ps and
+       455.4 ps at SS in run 013).
+     - Minor
+     - The clock report splits the skew into its parts, and the specification derives the budget
+       that the tree meets (135 ps and 460 ps at SS).
+     - ``make clock-report``; specification (Clock tree budget)
+   * - C9
+     - The hand-off views had never been built from a routed database, and a damaged view would not
+       have been noticed.
+     - Minor
+     - ``make handoff`` writes the views one corner per session and reads each back against the
+       netlist, the die and the block's own timing.
+     - ``make handoff`` and ``make handoff-cases`` on run 013's database
