@@ -60,7 +60,10 @@ clean:
 picture: build/pnr/8_place.odb
 	PICTURE_ODB=build/pnr/8_place.odb PICTURE_PNG=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+	convert doc/images/placed.png -resize 55% -colors 128 doc/images/placed.png
 
+# OpenROAD draws a routed layout at 0.3 um a pixel or finer, so the picture is scaled down after
 picture-routed: $(PNR_DIR)/final.odb
 	PICTURE_ODB=$(PNR_DIR)/final.odb PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=0.3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
+	convert doc/images/routed.png -resize 55% -colors 128 doc/images/routed.png
