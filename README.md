@@ -48,19 +48,29 @@ Open:
 * Slew at SS: 10 pins over 0.32 ns, worst 0.344 ns.
 * Clock pin slew at TT: 8 of 9,466 pins over 60 ps, worst 82.5 ps, on one leaf of the
   `u_pass_ctrl` template clock gate.
-* The four-state simulation of the final netlist fails, as `scan_out` (a chain's last flop, not
-  reset) is unknown after reset while the check counts it as a control output; it stands as a
-  listed miss (`fourstate-final` in signoff/pending).
-* The repair stage on extracted wires (`flow/scripts/eco.tcl`) is not in `make final`: this
-  OpenROAD routes every net again after an ECO (runs/013-clean-rebuild.rst), which here costs a
-  full detailed route of about 2.5 hours. The repairs stay in the global-route stage.
-* The output buffer's clock-gate enables, fed from `out_ready`, miss by up to 56.7 ps on the
-  global-route estimate and pass on extracted wires.
-* Detailed routing takes 2 h 33 min at 14 threads (about 35,000 markers after the first
-  iteration, the later ones in the densest part of the north band).
+* The four-state simulation of run 013's final netlist fails, as `scan_out` (a chain's last flop,
+  not reset) is unknown after reset; it stands as a listed miss (`fourstate-final` in
+  signoff/pending).
+* `scan_en` is timed in shift mode only in the `clk` domain. Its paths into the ring node
+  (353 SE pins and the `scan_out[23]` gate) would be crossings, which the limits bound by 1 ns,
+  while every shift input has at least 4.5 ns of input delay, so they are held by case analysis.
+* The repair stage on the routed wires (`flow/scripts/eco.tcl`) is not in `make final`: on this
+  block the detailed router's first iterations sweep the whole die after any edit and needed over
+  25 GB at four threads (runs/013-clean-rebuild.rst). The repairs stay in the pre-route stages.
+* The clock tree holds 130.6 ps of skew and 455.4 ps of mean insertion at SS (run 013, placement
+  wires), against the plan's 40 and 300 ps; the specification derives the budget that the tree
+  meets.
+* Detailed routing takes about 2.5 hours at 14 threads.
 * The instance count (81,450 at global route, of which 7,994 taps) is well above the planned
   50,000.
+* Release 1.0 has not been built: it needs one `make signoff` from a fresh clone, with the
+  hand-off views, and SIGNOFF PASS.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
+
+Run 014 is in progress: run 013's placement with scan chains ordered by clock group and
+`scan_out` gated by `scan_en`, wide clock leaves split, a 35% slew margin and a hold margin on
+scan hops between clock groups at global route, and `scan_en` timed in shift. The figures above
+are still run 013's.
 
 ## Targets and results
 
@@ -100,7 +110,8 @@ The project needs the installed tools and kit only:
 | OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys | Synthesis |
 | OpenROAD | Floorplan, placement and the later stages, as the project's own Tcl scripts |
 | Verilator, Icarus Verilog | Testbench (through `signoff`), four-state reset simulation |
-| KLayout (`$PYTHON_EXE` with the klayout module) | Layout pictures |
+| KLayout (`$PYTHON_EXE` with the klayout module) | GDS streaming |
+| ImageMagick (`convert`) | Scaling the layout pictures |
 | ASAP7 platform of ORFS | Cells, SRAM macros, technology |
 
 ## Running
@@ -114,4 +125,5 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 | `make synth` | Approved cell view and synthesis |
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
 | `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, final views and GDS |
-| `make signoff` | Every stage from a clean checkout, then the project's own checks on the final views (scan shift, four-state reset simulation, clock report, cell check of every netlist) and the full `signoff` run (hours). Every step runs, and the target fails if any failed |
+| `make signoff` | Every stage from a clean checkout, then the hand-off views (`make handoff`), the project's own checks on the final views (scan shift, four-state reset simulation, clock report, shift-mode timing report, cell check of every netlist) and the full `signoff` run (hours). Every step runs, and the target fails if any failed |
+| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs, pin order, cell-list script and runs table in `build/handoff/`, each read back and checked; `make handoff-cases` shows the check failing on damaged views |
