@@ -140,6 +140,28 @@ take the core's, which leaves 11,500 places. Synthesis at ``LAYER_BYTES`` 40 giv
 flip-flops (about 396 per chain) and 353 on the ring clock. The ring node's 256-bit data register
 serves both the command and the read data, which keeps the ring side within its one chain.
 
+The requirement's "about 50,000 placed instances" was an estimate made before synthesis.
+``LAYER_BYTES`` is 40, the lower end of its range, and the design is neither padded nor cut to
+meet the estimate. The routed block of run 014 holds the instances below (``12_final.odb``,
+counted by instance name, fill cells left out).
+
+==========================================================  ========
+Instances (run 014, routed)                                 Count
+==========================================================  ========
+Synthesized cells, flip-flops included, with their resizes  55,167
+Hold buffers of the tree and global-route stages            3,604
+Slew, capacitance and timing repair buffers                 10,545
+Clock tree buffers and long-wire buffers                    4,103
+Scan input buffers and ``scan_out`` gates                   48
+Tap cells                                                   7,994
+SRAM macros                                                 22
+Total placed                                                81,483
+==========================================================  ========
+
+Synthesis alone gives 54,879 cells. The taps (one every 25 um in each row) and the repair and
+hold buffers, which the slow corner and the hold margins call for, make up most of the rest. The
+final netlist, which leaves out taps and fill, has 73,489 leaf instances.
+
 Clocks
 ------
 
