@@ -82,7 +82,7 @@ you time the top with these views:
   typical-only views, as the block is timed).
 * Each output has one clock-to-output arc, the latest arrival. Hold at the top against an output is
   therefore optimistic by the spread between the latest and the earliest arrival, which the check
-  reports for each corner (up to 109 ps at SS and 76 ps at FF on run 013). Keep that margin at the
+  reports for each corner (up to 110.8 ps at SS and 75.0 ps at FF on run 014). Keep that margin at the
   receiver, or time hold flat with the netlist and parasitics.
 * Setup and hold are single values, taken with an ideal transition at the port. A slow driver at the
   top slows the first gate inside the block, which the view does not see.
@@ -90,7 +90,7 @@ you time the top with these views:
   the parasitics and ``lamoni_encap_shift.sdc``.
 * VDD and VSS appear in the views as input pins without timing. Leave them unconnected in a timing
   netlist.
-* In run 013, 18 bits of ``in_desc`` (30 to 47) drive nothing inside the block, so they have no arcs.
+* 18 bits of ``in_desc`` (30 to 47) drive nothing inside the block, so they have no arcs.
 
 Parasitics
 ~~~~~~~~~~
@@ -140,17 +140,17 @@ clock latency, or the whole arrival) plus 2 ps. The derates change each delay by
 most 5.3% of the derated delay, and the 2 ps cover rounding and the interpolation of the output
 load. A figure outside that band fails.
 
-On the routed database of run 013 every corner passed. Each corner compared 1,556 figures (173
-setup, 173 hold and 1,210 clock-to-output values), and the block was worse than its view by the
-amounts below, in picoseconds. The last column is the largest spread between the latest and the
-earliest arrival at an output, which the views do not carry.
+On the routed database of run 014 every corner passed (``make handoff``, 16 min at three threads).
+Each corner compared 1,532 figures (161 setup, 161 hold and 1,210 clock-to-output values), and the
+block was worse than its view by the amounts below, in picoseconds. The last column is the largest
+spread between the latest and the earliest arrival at an output, which the views do not carry.
 
 ======  ============  ============  ===============  =================
 Corner  Setup         Hold          Clock to output  Output spread
 ======  ============  ============  ===============  =================
-SS      20.6 to 49.8  19.1 to 31.6  25.3 to 40.8     109.3
-TT      15.3 to 36.1  14.7 to 24.9  19.1 to 30.9     89.4
-FF      12.3 to 28.7  12.5 to 21.2  15.5 to 25.0     76.0
+SS      15.8 to 50.0  16.1 to 31.4  27.9 to 40.7     110.8
+TT      12.3 to 36.0  12.6 to 24.7  20.2 to 30.4     87.2
+FF      10.4 to 28.2  10.6 to 21.0  16.0 to 24.6     75.0
 ======  ============  ============  ===============  =================
 
 ``make handoff-cases`` shows that the check fails on damaged views. Each case links a copy of the
