@@ -182,8 +182,8 @@ own clocks, active high, and must be held for at least two cycles of their clock
 applied alone. The outcome at the ports is given in :doc:`interface` (Resets).
 
 The block's own clock tree starts at its ``clk`` pin. At the slow corner its registers take the
-clock 402 to 533 ps after the pin, 455 ps on the mean, and at the fast corner 236 to 329 ps, 274
-ps on the mean (run 012, clock report on placement wires; the routed figures are in the runs).
+clock 402 to 533 ps after the pin, 455 ps on the mean, and at the fast corner 236 to 327 ps, 274
+ps on the mean (run 014, clock report on placement wires).
 The port budgets count from that mean: inputs may arrive 400 ps after it, and outputs are valid
 within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. These
 are the budgets that the block is built to; the README says which of them it meets.
@@ -203,7 +203,8 @@ There are 24 scan chains of at most 500 flip-flops. Chains 0 to 22 hold ``clk`` 
 chain 23 the ``ring_clk`` flip-flops, and every chain shifts on the clock of its flip-flops, at
 10 ns in shift mode. Scan flip-flops have a QN output only, so each chain inverts an odd or even
 number of times, as the chain report says. ``scan_en`` is also the clock gates' test enable, and
-there is no separate test mode pin.
+there is no separate test mode pin. Each ``scan_out`` bit leaves the block through an AND gate with
+``scan_en``, so in functional mode every ``scan_out`` bit is 0.
 
 Register ring
 -------------
