@@ -191,6 +191,7 @@ proc output_net {inst pin} {
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set scan_out_gate [$db findMaster AND2x4_ASAP7_75t_L]
 set scan_enable [port_net scan_en]
+
 set core [$block getCoreArea]
 proc place_near_port {inst port} {
     global core
@@ -198,6 +199,13 @@ proc place_near_port {inst port} {
     $inst setLocation [expr {[$core xMin] + [dbu 1.0]}] [$box yMin]
     $inst setPlacementStatus PLACED
 }
+
+# Buffer scan_en for the scan_out gates, so that no port meets logic directly
+set gate_enable_buffer [odb::dbInst_create $block $port_buffer scan_en_gate_buffer]
+set gate_enable [odb::dbNet_create $block scan_en_gate_enable]
+[$gate_enable_buffer findITerm A] connect $scan_enable
+[$gate_enable_buffer findITerm Y] connect $gate_enable
+place_near_port $gate_enable_buffer scan_en
 
 # Stitch each chain from its scan_in buffer to its scan_out gate
 set removed_ties 0
@@ -245,10 +253,15 @@ dict for {chain entry} $chains {
     odb::dbInst_destroy $driver
     incr removed_ties
     set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
-    [$gate findITerm Y] connect $output
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
     [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm B] connect $gate_enable
     place_near_port $gate "scan_out\[$chain\]"
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $output
+    place_near_port $buffer "scan_out\[$chain\]"
     puts [format "Chain %2d: %-8s %3d flops, parity %s" $chain $clock [llength $order] \
         [expr {[llength $order] % 2 ? "odd" : "even"}]]
 }
