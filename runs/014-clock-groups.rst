@@ -92,3 +92,61 @@ Clock report (``10_cts``)         clk flops 130.7 ps of skew and 455.2 ps of mea
 Shift report (``final.spef``)     slow: setup +251.4 ps, hold +14.8 ps; fast: setup +533.6 ps,
                                   hold -0.1 ps at ``u_input.second_desc[15]/D``
 ================================  ===============================================================
+
+Sign-off
+--------
+
+``signoff run`` (signoff 1.6d, eight jobs, 1 h 24 min, ``--record``) with an empty pending file
+ended in SIGNOFF FAIL: 24 checks pass, routing, slack, clocks and electrical fail. ``lock`` and
+``goals`` pass (die area 85,853 um2)::
+
+    fail setup/func/SS: -0.013046 ns (at least 0), u_exit.hold$_SDFF_PP0_/QN to u_ring_cdc.ack_data[0]$_DFFE_PP_/D; 2 of 22995 endpoints miss, by 0.01377 ns in all
+    fail hold/func/FF: -0.002341 ns (at least 0), in_desc[15] to u_input.second_desc[15]$_DFF_P_/D; 4 of 22993 endpoints miss, by 0.004396 ns in all
+    fail hold/shift/FF: -0.002341 ns (at least 0), in_desc[15] to u_input.second_desc[15]$_DFF_P_/D; 4 of 32142 endpoints miss, by 0.004396 ns in all
+    fail slew/func/SS: 1 pins over; worst u_shifter.g_column[3].shift1_q[241]$_DFF_P_/D 0.331 ns (at most 0.32)
+    fail port_buffers: 25 ports meet logic with no buffer or pad between: scan_en, scan_out[0], scan_out[10], scan_out[11], scan_out[12] and 20 more
+    fail slew/func/TT: 65.032 ps (at most 60), u_fixup.g_column[0].column_q[2]$_DFF_P_/CLK; 2 of 9466 pins over
+    fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: _37137_ and inst:u_template.g_pair[0].u_high.u_macro at 246.811 134.775 um
+
+The three classes that this run aimed at moved as planned, and none is closed:
+
+==========================================  ===========================  ===========================
+Figure                                      Run 013                      Run 014
+==========================================  ===========================  ===========================
+Hold at FF, scan hops into SI               -0.7 ps, 3 endpoints         met
+Hold at FF, worst                           -0.7 ps                      -2.3 ps, 4 endpoints
+                                                                         (``in_desc[15]`` input)
+Setup at SS                                 +9.7 ps                      -13.0 ps, 2 endpoints
+Slew at SS                                  10 pins, worst 0.344 ns      1 pin, 0.331 ns
+Clock pin slew at TT                        8 pins, worst 82.5 ps        2 pins, worst 65.0 ps
+Four-state reset of ``final.v``             FAIL (``scan_out``)          PASS
+Timed endpoints in shift, hold at FF        22,993                       32,142
+Port buffers                                pass                         25 ports fail
+Router markers                              0                            1
+Port register skew at SS                    29.4 ps                      33.0 ps
+Power at TT                                 135.1 mW                     135.1 mW
+IR drop VDD / VSS                           0.91% / 2.06%                0.93% / 2.13%
+Cell area                                   10,549 um2                   10,556 um2
+==========================================  ===========================  ===========================
+
+Setup at TT and FF and in shift mode is met (+164.1 ps at TT in func, +251.4 ps at SS in shift).
+With ``scan_en`` free in shift, every one of its clk-domain SE pins meets setup and hold; the
+shift mode's only hold misses are the four functional input paths above.
+
+Causes, read from the reports, and what follows:
+
+* The scan_out gates are new logic at the ports. Stitching now buffers both sides (commit
+  461d70c); no full run has taken that yet.
+* The hold misses are input paths from ``in_desc`` with 0 ps of minimum input delay, repaired
+  to +10.0 ps on the global-route estimate. The setup miss at ``u_ring_cdc.ack_data[0]`` is on the
+  net that run 013's slew report showed as a 124 um wire from an SDFHx2; the 35% slew margin
+  rebuffered it. Global route ended at -50.3 ps there, so setup needs a larger margin than the
+  50 ps over the tree stage's.
+* The remaining clock slew leaf (``u_fixup.g_column[0]``) spans less than the 55 um at which the
+  tree now splits a leaf.
+* The router's marker stood from its 6th to its 64th iteration beside the template SRAM's edge.
+
+The ``make signoff`` of this run predates ``make handoff`` in that target, so the hand-off views
+were built by hand from the same database afterwards (``make handoff`` with ``HANDOFF_SOURCE``
+on this run's ``build/pnr``): all three corners pass, 16 min at three threads (figures in
+``doc/integration.rst``, Hand-off views).

@@ -150,3 +150,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,549
      - :doc:`013-clean-rebuild`
+   * - 014
+     - 7e092e4, flow 5bfd352
+     - Restart from stitching on run 013's placement; chains by clock group, gated scan_out, split clock leaves, scan_en timed in shift
+     - -13.0 (sign-off; global route -50.3)
+     - -0.014 (sign-off)
+     - -2.3 (sign-off, FF)
+     - 0
+     - 1
+     - 10,556
+     - :doc:`014-clock-groups`
