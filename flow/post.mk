@@ -2,17 +2,21 @@
 
 PNR_FAST_CELL_LIBS ?= $(sort $(wildcard build/celllist/*FF*.lib))
 PNR_FAST_LIBS ?= $(PNR_FAST_CELL_LIBS) $(PNR_MACROS:%=$(PNR_PLATFORM_DIR)/lib/NLDM/%.lib)
+PNR_TYP_CELL_LIBS ?= $(sort $(wildcard build/celllist/*TT*.lib))
+PNR_TYP_LIBS ?= $(PNR_TYP_CELL_LIBS) $(PNR_MACROS:%=$(PNR_PLATFORM_DIR)/lib/NLDM/%.lib)
 PNR_GDS ?= $(foreach vt,R L SL,$(PNR_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_TIMING = $(PNR_LIBS) $(PNR_FAST_LIBS) $(PNR_SDC) $(PNR_SIGNOFF_SDC)
 CLOCK_REPORT_ODB ?= $(PNR_DIR)/10_cts.odb
 
-export PNR_FAST_LIBS
+export PNR_FAST_LIBS PNR_TYP_LIBS
 
 $(eval $(call pnr_stage,scan_stitch,9_scan,$(PNR_DIR)/8_place.odb))
 $(eval $(call pnr_stage,cts,10_cts,$(PNR_DIR)/9_scan.odb $(PNR_TIMING)))
 $(eval $(call pnr_stage,grt,11_grt,$(PNR_DIR)/10_cts.odb $(PNR_TIMING)))
 $(eval $(call pnr_stage,route,11_route,$(PNR_DIR)/11_grt.odb))
-$(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_route.odb $(PNR_TIMING)))
+# Threshold-voltage swaps on the routed database: no new cell and no new wire
+$(eval $(call pnr_stage,vt_eco,11_vt_eco,$(PNR_DIR)/11_route.odb $(PNR_TIMING) $(PNR_TYP_LIBS)))
+$(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_vt_eco.odb $(PNR_TIMING)))
 
 # KLayout finds the LEF files relative to the DEF's folder, and a DEF streamed from
 # another folder loses its vias with only a warning, so the technology file is made there.

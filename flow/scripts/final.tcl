@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 11_route
+open_stage 11_vt_eco
 set block [ord::get_db_block]
 set pnr [env_value PNR_DIR]
 

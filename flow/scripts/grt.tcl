@@ -136,6 +136,24 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filt
 puts "Scan hops between clock groups: [llength $hop_clock_pins]"
 if {[llength $hop_clock_pins] == 0} { error "found no scan hop between clock groups" }
 set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $scan_hold_extra}] $hop_clock_pins
+
+# Give the input ports' paths a larger hold margin too, as a minimum input delay below the
+# constraints' 0 ps while hold is repaired here. In run 014 four paths from in_desc read
+# +10.0 ps here and -2.3 ps at FF on the extracted wires: the port's wire to its first
+# register is longer on the routed layout than on this estimate.
+set input_hold_extra 15.0
+set hold_core_inputs [get_ports {rst in_valid in_desc[*] out_ready}]
+for {set chain 0} {$chain < 23} {incr chain} { lappend hold_core_inputs {*}[get_ports "scan_in\[$chain\]"] }
+set hold_ring_inputs [get_ports {ring_rst ring_in_valid ring_in_data[*] ring_node_id[*] scan_in[23]}]
+puts "Input hold margin on [llength $hold_core_inputs] clk and [llength $hold_ring_inputs] ring_clk inputs"
+if {[llength $hold_core_inputs] < 24 || [llength $hold_ring_inputs] < 2} { error "found too few input ports for the hold margin" }
+set core_input_arrival [at_mean_arrival clk]
+set ring_input_arrival [at_mean_arrival ring_clk]
+proc set_input_hold {delay} {
+    set_input_delay {*}$::core_input_arrival -min $delay $::hold_core_inputs
+    set_input_delay {*}$::ring_input_arrival -min $delay $::hold_ring_inputs
+}
+set_input_hold [expr {-$input_hold_extra}]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
@@ -152,6 +170,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_clock_uncertainty -hold $clk_hold_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold $clk_hold_uncertainty $hop_clock_pins
+set_input_hold 0
 global_route -start_incremental
 detailed_placement
 route_and_check -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
