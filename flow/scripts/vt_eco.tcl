@@ -118,7 +118,8 @@ proc unswap {inst from} {
 proc path_cells {path_end} {
     set cells {}
     foreach pin [[$path_end path] pins] {
-        if {![$pin is_driver] || [$pin is_top_level_port]} { continue }
+        # A propagated clock's path starts at the clock port, through the tree's buffers
+        if {![$pin is_driver] || [$pin is_top_level_port] || [sta::is_clock $pin]} { continue }
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} { continue }
         set inst [$iterm getInst]
@@ -145,6 +146,7 @@ proc slew_violators {corner} {
     return $pins
 }
 
+# A pin's driving instance and whether the pin is in a clock network, or ""
 proc pin_driver {name} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { return "" }
@@ -152,7 +154,7 @@ proc pin_driver {name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
     foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} { return [list [$driver getInst] $net] }
+        if {[$driver isOutputSignal]} { return [list [$driver getInst] [sta::is_clock $pin]] }
     }
     return ""
 }
@@ -173,8 +175,7 @@ foreach {corner kind limit} [list typical CLOCK $clock_slew_target slow SIGNAL $
         foreach name [slew_violators $corner] {
             set found [pin_driver $name]
             if {$found eq ""} { continue }
-            lassign $found inst net
-            set is_clock [expr {[$net getSigType] eq "CLOCK"}]
+            lassign $found inst is_clock
             if {$is_clock != ($kind eq "CLOCK")} { continue }
             if {[$inst getName] in $drivers} { continue }
             lappend drivers [$inst getName]
@@ -189,7 +190,7 @@ foreach {corner kind limit} [list typical CLOCK $clock_slew_target slow SIGNAL $
     }
     foreach name [slew_violators $corner] {
         set found [pin_driver $name]
-        if {$found ne "" && ([[lindex $found 1] getSigType] eq "CLOCK") == ($kind eq "CLOCK")} {
+        if {$found ne "" && [lindex $found 1] == ($kind eq "CLOCK")} {
             lappend unfixed_slew "$name at $corner"
         }
     }
@@ -197,7 +198,12 @@ foreach {corner kind limit} [list typical CLOCK $clock_slew_target slow SIGNAL $
 status "After the slew swaps"
 
 # 3: setup at SS, the worst path first; its logic cells one step faster, one at a time from
-# the endpoint back, until the endpoint meets the target
+# the endpoint back, until the endpoint meets the target. A round is undone when it does not
+# raise the endpoint's slack, or lowers the worst setup or hold slack below where it was and
+# below the target: a cell's threshold also changes its input capacitance and its output slew,
+# and so the paths beside it.
+proc worse {after before target} { return [expr {$after < $before - 0.05 && $after < $target}] }
+
 set stuck_setup {}
 for {set round 0} {$round < $max_rounds} {incr round} {
     set path_end [next_path max slow $setup_target $stuck_setup]
@@ -205,23 +211,37 @@ for {set round 0} {$round < $max_rounds} {incr round} {
     set slack [ps [$path_end slack]]
     set endpoint_pin [$path_end pin]
     set endpoint [get_full_name $endpoint_pin]
+    # A path end is void after the next path search, so its cells are read first
     set cells [lreverse [path_cells $path_end]]
-    set swapped 0
+    set setup_before [ps [[worst max slow] slack]]
+    set hold_before [ps [[worst min fast] slack]]
+    set swapped {}
     foreach cell $cells {
         set inst [lindex $cell 0]
+        set from [[$inst getMaster] getName]
         if {[swap $inst 1 [format "setup %.1f ps at %s" $slack $endpoint]]} {
-            incr swapped
+            lappend swapped [list $inst $from]
             if {[get_property $endpoint_pin slack_max] >= $setup_target} { break }
         }
     }
-    if {$swapped == 0} { lappend stuck_setup $endpoint }
+    if {[llength $swapped] > 0} {
+        set endpoint_after [get_property $endpoint_pin slack_max]
+        if {$endpoint_after <= $slack + 0.05
+            || [worse [ps [[worst max slow] slack]] $setup_before $setup_target]
+            || [worse [ps [[worst min fast] slack]] $hold_before $hold_target]} {
+            foreach pair [lreverse $swapped] { unswap {*}$pair }
+            set swapped {}
+        }
+    }
+    if {[llength $swapped] == 0} { lappend stuck_setup $endpoint }
 }
 puts "Setup swaps: $round rounds"
 status "After the setup swaps"
 
 # 4: hold at FF, the worst path first; its logic cells with setup room one step slower, one
-# at a time from the start, until the endpoint meets the target. A round that would take
-# setup below its target, or lower it further, is undone.
+# at a time from the start, until the endpoint meets the target. A round is undone on the
+# same terms as above: a slower driver gives a slower edge, and an SRAM's hold requirement
+# grows with its input's slew.
 set stuck_hold {}
 for {set round 0} {$round < $max_rounds} {incr round} {
     set path_end [next_path min fast $hold_target $stuck_hold]
@@ -232,6 +252,7 @@ for {set round 0} {$round < $max_rounds} {incr round} {
     # A path end is void after the next path search, so its cells are read first
     set cells [path_cells $path_end]
     set setup_before [ps [[worst max slow] slack]]
+    set hold_before [ps [[worst min fast] slack]]
     set swapped {}
     foreach cell $cells {
         lassign $cell inst pin
@@ -242,10 +263,14 @@ for {set round 0} {$round < $max_rounds} {incr round} {
             if {[get_property $endpoint_pin slack_min] >= $hold_target} { break }
         }
     }
-    set setup_after [ps [[worst max slow] slack]]
-    if {[llength $swapped] > 0 && $setup_after < $setup_target && $setup_after < $setup_before} {
-        foreach pair [lreverse $swapped] { unswap {*}$pair }
-        set swapped {}
+    if {[llength $swapped] > 0} {
+        set endpoint_after [get_property $endpoint_pin slack_min]
+        if {$endpoint_after <= $slack + 0.05
+            || [worse [ps [[worst max slow] slack]] $setup_before $setup_target]
+            || [worse [ps [[worst min fast] slack]] $hold_before $hold_target]} {
+            foreach pair [lreverse $swapped] { unswap {*}$pair }
+            set swapped {}
+        }
     }
     if {[llength $swapped] == 0} { lappend stuck_hold $endpoint }
 }
