@@ -26,7 +26,10 @@ $(PNR_DIR)/klayout.lyt: $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_LEFS)
 
 # Stream the GDS with the kit's layer map; the SRAMs have no layout and stay empty.
 # KLayout warns of the DEF's unit against its own 0.25 nm grid, which holds every DEF
-# coordinate, so only other warnings stop the build.
+# coordinate. It also warns where a routed path ends in a segment shorter than its end
+# extension, such as the router's 3 nm M2 stub after a via in run 015, and draws that path as
+# one joined shape of the same outline. Only other warnings stop the build; sign-off's drc and
+# lvs read the streamed shapes.
 $(PNR_DIR)/final.gds: $(PNR_DIR)/12_final.odb $(PNR_DIR)/klayout.lyt $(PNR_GDS)
 	@echo "pnr: streaming $@"
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lamoni_encap \
@@ -34,7 +37,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/12_final.odb $(PNR_DIR)/klayout.lyt $(PNR_GDS)
 	    -rd out_file=$(PNR_DIR)/final.new.gds -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; echo "pnr: GDS streaming failed"; exit 1; }
-	@if grep -i "warn" $(PNR_DIR)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then \
+	@if grep -i "warn" $(PNR_DIR)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match\|Joining path (or parts of it) because of short-edged begin or end segments"; then \
 	    echo "pnr: GDS streaming gave warnings, see $(PNR_DIR)/logs/gds.log"; exit 1; fi
 	mv $(PNR_DIR)/final.new.gds $@
 
