@@ -15,7 +15,7 @@ $(eval $(call pnr_stage,cts,10_cts,$(PNR_DIR)/9_scan.odb $(PNR_TIMING)))
 $(eval $(call pnr_stage,grt,11_grt,$(PNR_DIR)/10_cts.odb $(PNR_TIMING)))
 $(eval $(call pnr_stage,route,11_route,$(PNR_DIR)/11_grt.odb))
 # Threshold-voltage swaps on the routed database: no new cell and no new wire
-$(eval $(call pnr_stage,vt_eco,11_vt_eco,$(PNR_DIR)/11_route.odb $(PNR_TIMING) $(PNR_TYP_LIBS)))
+$(eval $(call pnr_stage,vt_eco,11_vt_eco,$(PNR_DIR)/11_route.odb $(PNR_TIMING) $(PNR_TYP_LIBS) flow/scripts/vt_eco_apply.tcl))
 $(eval $(call pnr_stage,final,12_final,$(PNR_DIR)/11_vt_eco.odb $(PNR_TIMING)))
 
 # KLayout finds the LEF files relative to the DEF's folder, and a DEF streamed from
@@ -27,9 +27,10 @@ $(PNR_DIR)/klayout.lyt: $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_LEFS)
 # Stream the GDS with the kit's layer map; the SRAMs have no layout and stay empty.
 # KLayout warns of the DEF's unit against its own 0.25 nm grid, which holds every DEF
 # coordinate. It also warns where a routed path ends in a segment shorter than its end
-# extension, such as the router's 3 nm M2 stub after a via in run 015, and draws that path as
-# one joined shape of the same outline. Only other warnings stop the build; sign-off's drc and
-# lvs read the streamed shapes.
+# extension, such as the router's 3 nm M2 stub after a via in run 015, and then leaves that
+# wire out of the GDS: sign-off's gds/wires listed all six of run 015 as missing. The stream
+# goes on so that sign-off reports them, and the count is printed here; other warnings stop
+# the build.
 $(PNR_DIR)/final.gds: $(PNR_DIR)/12_final.odb $(PNR_DIR)/klayout.lyt $(PNR_GDS)
 	@echo "pnr: streaming $@"
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lamoni_encap \
@@ -39,6 +40,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/12_final.odb $(PNR_DIR)/klayout.lyt $(PNR_GDS)
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; echo "pnr: GDS streaming failed"; exit 1; }
 	@if grep -i "warn" $(PNR_DIR)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match\|Joining path (or parts of it) because of short-edged begin or end segments"; then \
 	    echo "pnr: GDS streaming gave warnings, see $(PNR_DIR)/logs/gds.log"; exit 1; fi
+	@echo "pnr: KLayout joined $$(grep -c 'Joining path' $(PNR_DIR)/logs/gds.log) routed paths with short end segments; sign-off's gds/wires lists any wire so lost"
 	mv $(PNR_DIR)/final.new.gds $@
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/12_final.odb

@@ -307,7 +307,26 @@ foreach entry $swap_log { puts $out [join $entry "  "] }
 close $out
 puts "Vt ECO: [llength $swap_log] swaps ([join [lmap {k v} $counts {list "$v $k"}] {, }]), wrote $reports/vt_eco.rpt"
 
-save_stage 11_vt_eco
+# extract_parasitics has dropped the router's patches from this session's database, so it is
+# not saved: each swapped cell's first and last master go to reports/vt_eco_swaps.txt, and a
+# session of its own applies them to the routed database.
+set first_master [dict create]
+foreach entry $swap_log {
+    lassign $entry name from
+    if {![dict exists $first_master $name]} { dict set first_master $name $from }
+}
+set out [open $reports/vt_eco_swaps.txt w]
+puts $out "# instance, master after routing, master after the ECO (written by flow/scripts/vt_eco.tcl)"
+set net_swaps 0
+dict for {name from} $first_master {
+    set to [[[$block findInst $name] getMaster] getName]
+    if {$to eq $from} { continue }
+    puts $out [list $name $from $to]
+    incr net_swaps
+}
+close $out
+puts "Vt ECO: $net_swaps cells change their master"
+exec openroad -exit -no_init -threads 1 [file join [file dirname [info script]] vt_eco_apply.tcl] >@ stdout 2>@ stderr
 set missed [expr {[llength $unfixed_slew] + [llength $stuck_setup] + [llength $stuck_hold]}]
 if {$missed > 0} {
     puts "Vt ECO: targets missed (slew [llength $unfixed_slew], setup [llength $stuck_setup], hold [llength $stuck_hold]); see $reports/vt_eco.rpt"
