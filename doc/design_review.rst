@@ -285,7 +285,9 @@ against it. Sign-off items are named as ``signoff`` reports them.
        its first iterations, and on this block it needed over 25 GB at four threads with no edit
        at all.
      - Minor
-     - Repairs stay in the pre-route stages, with margins measured against extraction.
+     - Repairs that add cells stay in the pre-route stages, with margins measured against
+       extraction. The last few misses go to the ``vt_eco`` stage (row C10), which swaps
+       thresholds only and routes nothing.
      - Run 013 record (repair stage on the routed wires)
    * - C7
      - The tree stage gives a gate's delay buffer and its output net the same name, so a SPEF
@@ -307,3 +309,48 @@ against it. Sign-off items are named as ``signoff`` reports them.
      - ``make handoff`` writes the views one corner per session and reads each back against the
        netlist, the die and the block's own timing.
      - ``make handoff`` and ``make handoff-cases`` on run 013's database
+   * - C10
+     - After routing, a few endpoints and pins stay a few ps over their limits, which the
+       pre-route margins cannot reach without adding buffers everywhere. In run 014: setup
+       -13.0 ps at SS on 2 endpoints into ``u_ring_cdc.ack_data`` (global route had left
+       -50.3 ps on its estimate), 1 data pin at 0.331 ns at SS, 2 clock pins at 65.0 ps at TT.
+     - Serious
+     - The ``vt_eco`` stage, between detailed route and the final views, extracts the routed
+       wires and swaps cells between RVT, LVT and SLVT, which share layout and pins: no cell
+       moves and no wire changes. It keeps a round only when the endpoint gains and neither
+       worst slack falls below its target, and lists every swap and every miss left in
+       ``reports/vt_eco.rpt``.
+     - Sign-off of run 015: setup +5.1 ps at SS and clock pin slew 55.8 ps at TT pass. Two data
+       pins stay over the slew limit (0.357 ns), on nets that the router took 2.3 times their
+       length and whose drivers are already SLVT: listed in ``signoff/pending``
+   * - C11
+     - Input ports have 0 ps of minimum input delay. In run 014 four paths from ``in_desc`` met
+       hold by +10.0 ps on the global-route estimate and missed it by 2.3 ps at FF on the routed
+       wires.
+     - Serious
+     - Global route repairs hold with the input ports' minimum delay 15 ps below the
+       constraints' value, and restores it before its reports.
+     - Sign-off ``slack`` of run 015: hold +1.8 ps at FF in both modes
+   * - C12
+     - The ``scan_out`` gates of row C4 put logic straight on ``scan_en`` and on the 24
+       ``scan_out`` ports, which sign-off's ``port_buffers`` check fails (25 ports in run 014).
+     - Minor
+     - Stitching buffers ``scan_en`` ahead of the gates and each ``scan_out`` after its gate.
+     - Sign-off ``electrical`` port_buffers of run 015 (pass)
+   * - C13
+     - A stage that extracts the routed wires and then saves its database loses the detailed
+       router's patches: ``extract_parasitics`` drops them. Run 015's first ``vt_eco`` did so,
+       and sign-off's routing check counted 48,252 markers (26,910 of M2 minimum area at stacked
+       vias), drc failed enclosure and corner rules, and six M2 ends were left out of the GDS.
+     - Critical
+     - ``vt_eco`` saves nothing after extraction: it writes its swaps, and a session of its own
+       applies them to the routed database. The final stage already writes its database and DEF
+       before it extracts.
+     - Run 015 record; sign-off ``routing``, ``drc`` and ``lvs`` of the rerun from ``vt_eco``
+   * - C14
+     - In shift mode sign-off's crossings check finds nine bits of ``u_ring_cdc.ack_data`` and
+       ``u_ring_cdc.cmd_index`` with no select or enable that follows the listed synchroniser;
+       the same bits pass in ``func``, and run 014 passed in both modes.
+     - Serious
+     - Open: the cause has not been read. Listed in ``signoff/pending``.
+     - Sign-off ``crossings`` of run 015

@@ -160,3 +160,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 1
      - 10,556
      - :doc:`014-clock-groups`
+   * - 015
+     - 7e092e4, flow 09a91a7 (vt_eco 9abfa9e, GDS 9b5e5fb)
+     - Fresh clone; input hold margin, threshold-voltage ECO after routing, buffered scan_out gates
+     - +5.1 (sign-off; global route -31.2)
+     - 0 (sign-off)
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 in the router; 48,252 in sign-off's check (patches lost in vt_eco)
+     - 10,565
+     - :doc:`015-vt-eco`

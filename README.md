@@ -21,11 +21,14 @@ lists the review findings and the test or run that covers each, and
 The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
 run 006. The design is **not signed off**, and release 1.0 has not been built. The latest full
-sign-off is run 014 (RTL of commit 7e092e4, flow of commit 5bfd352 with the shift constraints of
-commit ff546d1, signoff 1.6d): a restart from scan stitching on run 013's placement, which ended
-in SIGNOFF FAIL with 24 checks passed and routing, slack, clocks and electrical failed. Its misses
-stand in [signoff/pending](signoff/pending) with their figures; the figures below are run 014's
-unless named otherwise. Run 013 (commit ab29314) is the last `make signoff` from a clean checkout.
+sign-off is run 015 (RTL of commit 7e092e4, flow of commit 09a91a7 from a fresh clone, with the
+`vt_eco` script of commit 9abfa9e and the GDS step of commit 9b5e5fb, signoff 1.6d): SIGNOFF
+FAIL with 21 checks passed. Setup, hold, clock pin slew and port buffers now pass; routing, drc
+and lvs failed because the new `vt_eco` stage saved a database whose router patches its
+extraction had dropped (fixed in commit be6fc6b), and slew (two pins) and crossings (nine bits
+in shift mode) failed. [runs/015-vt-eco.rst](runs/015-vt-eco.rst) has the record; the figures
+below are run 015's unless named otherwise. Run 013 (commit ab29314) is the last `make signoff`
+that ran in one command from a clean checkout.
 
 Closed:
 
@@ -35,71 +38,69 @@ Closed:
 * Approved cell view and its netlist check, constraints for `func` and `shift`, synthesis.
 * Floorplan, pins, macros, power grid, scan flop swap and placement; `signoff run --early` and
   the floorplan check pass on the placed database.
-* Run 014, in the full sign-off run: setup met at TT and FF and in shift mode, hold met at SS and
-  TT, drc, lvs, grid, IR drop (2.13% on VSS, 0.93% on VDD, limit 3%), power (135.1 mW at TT),
-  port register skew (33.0 ps, limit 50), slew at TT and FF, parasitics, equivalence, gate-level
-  simulation, crossings, placement, macros, constraints, exceptions, lock and the outline goal.
-* Run 014's own checks: scan shift (24 chains), four-state reset of the final netlist, and the
-  cell check of every netlist pass. `scan_en` is timed in shift mode in the `clk` domain, and its
-  9,113 SE pins and 36 clock-gate enables meet setup and hold there.
-* Hand-off views (`make handoff`) built from run 014's routed database and read back at SS, TT
-  and FF; the pin order is in [doc/pin_order.rst](doc/pin_order.rst).
+* Run 015, in the full sign-off run: setup and hold met in both modes at SS, TT and FF (setup
+  +5.1 ps at SS, hold +1.8 ps at FF), clock pin slew (55.8 ps at TT, limit 60), port buffers,
+  grid, IR drop (2.07% on VSS, 0.91% on VDD, limit 3%), power (135.1 mW at TT), port register
+  skew (27.2 ps, limit 50), parasitics, equivalence, gate-level simulation, placement, macros,
+  constraints, exceptions, lock and the outline goal.
+* Run 015's own checks: scan shift (24 chains), four-state reset of the final netlist, and the
+  cell check of every netlist pass. `scan_en` is timed in shift mode in the `clk` domain.
+* Hand-off views (`make handoff`) built from run 015's routed database and read back at SS, TT
+  and FF (`HANDOFF PASS` at each); the pin order is in [doc/pin_order.rst](doc/pin_order.rst).
 
-Open (run 014):
+Open (run 015):
 
-* Setup at SS: -13.0 ps on 2 endpoints (`u_exit.hold` to `u_ring_cdc.ack_data[0]`).
-* Hold at FF: -2.3 ps on 4 endpoints, `in_desc[15]` into `u_input.second_desc[15]` and three
-  more input paths, in both modes. The scan hops into SI that missed in run 013 are met.
-* Slew at SS: 1 pin at 0.331 ns, against 0.32 (run 013: 10 pins).
-* Clock pin slew at TT: 2 of 9,466 pins at 65.0 ps, against 60 (run 013: 8 pins at 82.5).
-* Port buffers: the `scan_out` gates meet `scan_en` and the 24 `scan_out` ports without a
-  buffer. Stitching buffers both from commit 461d70c, which no full run has taken yet.
-* One router marker (M2 spacing beside `u_template.g_pair[0].u_high.u_macro`), which sign-off's
-  routing check counts.
+* Routing, drc and lvs: 48,252 markers in sign-off's routing check, V1 enclosure and corner
+  spacing markers in drc, and six M2 wires missing from the GDS, all from the router patches
+  that `vt_eco` dropped. Commit be6fc6b applies the swaps to the routed database instead; the
+  rerun from that stage has not been recorded yet.
+* Slew: 2 pins over 0.32 ns at SS, TT and FF (0.357 ns at SS at `wire8675/A`), repair buffers'
+  nets that the router took 2.3 times their length, with drivers already SLVT.
+* Crossings: in shift mode, nine bits of `u_ring_cdc.ack_data` and `cmd_index` have no select or
+  enable that sign-off traces to the listed synchroniser; `func` passes. Cause not read.
 * `scan_en` is held by case analysis at the ring node's 353 SE pins and the `scan_out[23]` gate
   in shift mode. Its paths there would be crossings, which the limits bound by 1 ns, while every
   shift input has at least 4.5 ns of input delay.
-* The repair stage on the routed wires (`flow/scripts/eco.tcl`) is not in `make final`: on this
-  block the detailed router's first iterations sweep the whole die after any edit and needed over
-  25 GB at four threads (runs/013-clean-rebuild.rst). The repairs stay in the pre-route stages.
-* The clock tree holds 130.7 ps of skew and 455.2 ps of mean insertion at SS (run 014, placement
+* The repair stage with new cells on the routed wires (`flow/scripts/eco.tcl`) is not used: its
+  detailed route needed over 25 GB at four threads in run 013, and 43.6 GB at six threads when
+  it was tried again on run 015 (stopped by the kernel's out-of-memory killer in iteration 0).
+  Only threshold swaps (`vt_eco`), which route nothing, follow detailed routing.
+* The clock tree holds 130.7 ps of skew and 455.2 ps of mean insertion at SS (placement
   wires), against the plan's 40 and 300 ps; the specification derives the budget that the tree
   meets.
-* Detailed routing takes about 2.5 hours at 14 threads, so `make signoff` from a clean checkout
-  takes about 5.5 hours.
-* The instance count (81,483 placed in run 014, of which 7,994 taps) is well above the planned
-  50,000; the specification gives its make-up.
+* The instance count (73,566 placed cells in sign-off's count, 7,994 taps besides) is well above
+  the planned 50,000; the specification gives its make-up.
 * Release 1.0 needs one `make signoff` from a fresh clone, with the hand-off views, and SIGNOFF
   PASS.
 * The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures from run 014 (RTL of commit 7e092e4, flow of commit 5bfd352, shift constraints of commit
-ff546d1, signoff 1.6d), unless the row names another; [runs/runs.rst](runs/runs.rst) lists every
+Figures from run 015 (RTL of commit 7e092e4, flow of commit 09a91a7 with `vt_eco` of commit
+9abfa9e, signoff 1.6d), unless the row names another; [runs/runs.rst](runs/runs.rst) lists every
 run. Mutants and coverage are from signoff 1.6d on the RTL of commit 7e092e4.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup -13.0 ps on 2 endpoints; hold -2.3 ps at FF on 4 endpoints; not signed off | run 014, sign-off |
-| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 014, sign-off |
-| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 014, sign-off |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup +5.1 ps at SS, hold +1.8 ps at FF, both modes; not signed off (other checks fail) | run 015, sign-off |
+| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 015, sign-off |
+| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 015, sign-off |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
-| Placed instances | about 50,000 | 81,483 placed (54,879 synthesized cells, 7,994 taps, repair, hold and clock buffers); 73,489 leaf instances in the final netlist; 22 macros | run 014 |
-| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.72% final | run 014, cell check |
-| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 014, cell check |
-| Starting utilization | 48% | 48.0% at the floorplan, 51.6% after the tree | runs 005, 013 |
-| Core shape and outline | about 1.6:1, long side north; die 85,000 to 86,700 um2 | 365.4 x 227.6 um core (1.61:1); die 85,853 um2 | run 014, sign-off `goals` |
-| Signal layers | M1 to M7, M8 and M9 power only | as set; one router marker on M2 | run 014, sign-off |
-| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 014 |
-| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.93% VDD, 2.13% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 014, sign-off |
+| Placed instances | about 50,000 | 73,566 placed cells (54,879 synthesized cells with repair, hold and clock buffers), 7,994 taps and 22 macros; 73,588 leaf instances in the final netlist | run 015 (make-up in the specification from run 014) |
+| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.72% final | run 015, cell check |
+| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 015, cell check |
+| Starting utilization | 48% | 48.0% at the floorplan, 51.8% routed | runs 005, 015 |
+| Core shape and outline | about 1.6:1, long side north; die 85,000 to 86,700 um2 | 365.4 x 227.9 um core (1.60:1); die 85,853 um2 | run 015, sign-off `goals` |
+| Signal layers | M1 to M7, M8 and M9 power only | as set; router 0 markers, sign-off's routing check 48,252 (patches lost) | run 015, sign-off |
+| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 015 |
+| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.91% VDD, 2.07% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 015, sign-off |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make verify`, signoff 1.6d |
 | Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `make verify`, signoff 1.6d |
-| Power at TT | (reported) | 135.1 mW | run 014, sign-off |
-| Clock pin slew at TT | at most 60 ps | 65.0 ps, 2 of 9,466 pins over | run 014, sign-off |
-| Port register skew | within 50 ps of the mean | 33.0 ps at SS | run 014, sign-off |
-| Slew | at most 0.32 ns | 0.331 ns, 1 pin over at SS; TT and FF pass | run 014, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, slack, clocks, electrical fail | run 014, sign-off |
+| Power at TT | (reported) | 135.1 mW | run 015, sign-off |
+| Clock pin slew at TT | at most 60 ps | 55.8 ps | run 015, sign-off |
+| Port register skew | within 50 ps of the mean | 27.2 ps at SS | run 015, sign-off |
+| Slew | at most 0.32 ns | 0.357 ns, 2 pins over at SS (TT and FF over too) | run 015, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; crossings, routing, drc, lvs, slack and clocks (stale pending rows only) and electrical fail | run 015, sign-off |
 
 ## Tools
 
@@ -125,6 +126,6 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 | `make bench` | Testbench only (`signoff run --only lock,design,bench`) |
 | `make synth` | Approved cell view and synthesis |
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
-| `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, final views and GDS |
+| `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, threshold-voltage swaps on the routed database (`vt_eco`), final views and GDS |
 | `make signoff` | Every stage from a clean checkout, then the hand-off views (`make handoff`), the project's own checks on the final views (scan shift, four-state reset simulation, clock report, shift-mode timing report, cell check of every netlist) and the full `signoff` run (hours). Every step runs, and the target fails if any failed |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs, pin order, cell-list script and runs table in `build/handoff/`, each read back and checked; `make handoff-cases` shows the check failing on damaged views |
