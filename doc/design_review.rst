@@ -352,5 +352,9 @@ against it. Sign-off items are named as ``signoff`` reports them.
        ``u_ring_cdc.cmd_index`` with no select or enable that follows the listed synchroniser;
        the same bits pass in ``func``, and run 014 passed in both modes.
      - Serious
-     - Open: the cause has not been read. Listed in ``signoff/pending``.
+     - Open. Global route's repair buffered ``scan_en`` as one tree for both domains, so the
+       ring node's SE pins, which the shift constraints hold at 1, share nets with core flops' SE
+       pins (4,662 other loads in run 015). The fix to make: a ``scan_en`` buffer and net of
+       their own for the ring node, kept out of repair, held at its output. Listed in
+       ``signoff/pending``.
      - Sign-off ``crossings`` of run 015

@@ -152,8 +152,16 @@ Causes, read from the reports, and what follows:
   x = 195 on M2 to M5 before it comes down on M7 to (220.8, 51.0). Their drivers are already
   SLVT. A fix has to come before detailed routing.
 * The nine shift-mode crossings: in ``func`` the same bits pass, and run 014 passed in both
-  modes. The cause has not been read; ``u_ring_cdc.ack_data[1]``'s D cone (``_74089_`` AO21
-  with ``u_ring_node.req_data[1]`` through ``_74088_`` OAI22) is the place to start.
+  modes. In shift mode sign-off finds only 9 of the 271 ring-to-core crossings that it finds in
+  ``func``, and none of the synchronisers. The shift constraints hold the ring node's 353 SE
+  pins at 1 by case analysis on the pins, but global route's repair buffered ``scan_en`` as one
+  tree for both domains: read from ``final.odb``, the ring node's SE pins share their nets with
+  4,662 other loads, among them the SE pins of core flops such as ``u_ring_cdc.cmd_index[10]``
+  and ``u_ring_cdc.cmd_space[1]``. Read as holding those nets, the case analysis also puts core
+  flops of the crossing into shift, and their qualifying paths disappear. That the failing bits
+  are exactly those is not yet shown. The fix that follows: stitching gives the ring node's SE
+  pins a ``scan_en`` buffer and net of their own, kept out of repair, and the shift constraints
+  hold that buffer's output.
 
 Repair with new cells on the routed database, tried again
 ---------------------------------------------------------

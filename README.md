@@ -57,7 +57,9 @@ Open (run 015):
 * Slew: 2 pins over 0.32 ns at SS, TT and FF (0.357 ns at SS at `wire8675/A`), repair buffers'
   nets that the router took 2.3 times their length, with drivers already SLVT.
 * Crossings: in shift mode, nine bits of `u_ring_cdc.ack_data` and `cmd_index` have no select or
-  enable that sign-off traces to the listed synchroniser; `func` passes. Cause not read.
+  enable that sign-off traces to the listed synchroniser; `func` passes. The ring node's SE pins,
+  held at 1 in shift, share `scan_en` buffer nets with core flops' SE pins, since global route's
+  repair built one tree for both domains; the ring node needs a `scan_en` net of its own.
 * `scan_en` is held by case analysis at the ring node's 353 SE pins and the `scan_out[23]` gate
   in shift mode. Its paths there would be crossings, which the limits bound by 1 ns, while every
   shift input has at least 4.5 ns of input delay.
