@@ -352,9 +352,12 @@ against it. Sign-off items are named as ``signoff`` reports them.
        ``u_ring_cdc.cmd_index`` with no select or enable that follows the listed synchroniser;
        the same bits pass in ``func``, and run 014 passed in both modes.
      - Serious
-     - Open. Global route's repair buffered ``scan_en`` as one tree for both domains, so the
-       ring node's SE pins, which the shift constraints hold at 1, share nets with core flops' SE
-       pins (4,662 other loads in run 015). The fix to make: a ``scan_en`` buffer and net of
-       their own for the ring node, kept out of repair, held at its output. Listed in
-       ``signoff/pending``.
+     - Placement's repair buffered ``scan_en`` as one tree for both domains, so the ring node's
+       SE pins, which the shift constraints hold at 1, shared nets with core flops' SE pins
+       (4,662 other loads in run 015). Stitching now moves the ring node's 353 SE pins and the
+       ring chain's ``scan_out`` gate to a ``scan_en`` buffer and net of their own, and the
+       shift constraints hold that buffer's output (the SE pins themselves before stitching).
+       Tried on run 015's placement: 354 loads on ``scan_en_ring``, all of the ring node; ring
+       SE pins read 1 and core SE pins stay free in shift. No full run has taken it yet; listed
+       in ``signoff/pending`` until one does.
      - Sign-off ``crossings`` of run 015

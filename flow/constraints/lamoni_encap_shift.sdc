@@ -68,18 +68,12 @@ set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 # pins and the gate behind scan_out[23] are therefore held here, so scan_en is timed in the clk
 # domain only. Timed against ring_clk instead on run 013's layout, those pins met setup by
 # 2.9 ns and hold by 0.45 ns at FF.
-set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"]
-set ring_scan_net [get_nets {scan_out[23]}]
-for {set step 0} {$step < 3} {incr step} {
-  set driver [get_pins -quiet -of_objects $ring_scan_net -filter "direction == output"]
-  if {[llength $driver] == 0} { break }
-  set gate_input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "name == B"]
-  if {[llength $gate_input] > 0} {
-    lappend ring_scan_enables {*}$gate_input
-    break
-  }
-  set ring_scan_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "name == A"]]
-  if {[llength $ring_scan_net] == 0} { break }
+# After stitching, all of them hang on scan_en_ring_buffer, whose output is held; the pins
+# themselves shared buffer nets with core flops' SE pins in run 015, so a hold on them reached
+# core flops too. Before stitching the SE pins themselves are held.
+set ring_scan_enables [get_pins -quiet scan_en_ring_buffer/Y]
+if {[llength $ring_scan_enables] == 0} {
+  set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"]
 }
 set_case_analysis 1 $ring_scan_enables
 

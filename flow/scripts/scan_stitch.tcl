@@ -207,6 +207,55 @@ set gate_enable [odb::dbNet_create $block scan_en_gate_enable]
 [$gate_enable_buffer findITerm Y] connect $gate_enable
 place_near_port $gate_enable_buffer scan_en
 
+# Give the ring_clk flops' SE pins, and the ring chain's scan_out gate, a scan_en buffer and net
+# of their own. The shift constraints hold the ring node in shift by case analysis at this
+# buffer's output, since its paths from scan_en would be crossings that the 1 ns bound and the
+# 4.5 ns shift input budget cannot both meet. In run 015 the ring node's SE pins shared
+# scan_en's buffer nets with core flops' SE pins (4,662 other loads), and sign-off's crossings
+# check, reading the case analysis on those nets, put core flops of the ring crossing into
+# shift too. Buffers that drove only ring SE pins are removed.
+if {![dict exists $flops ring_clk]} { error "found no ring_clk scan flops" }
+set ring_enable_buffer [odb::dbInst_create $block $port_buffer scan_en_ring_buffer]
+set ring_enable [odb::dbNet_create $block scan_en_ring]
+[$ring_enable_buffer findITerm A] connect $scan_enable
+[$ring_enable_buffer findITerm Y] connect $ring_enable
+set old_enables {}
+set sum_x 0
+set sum_y 0
+foreach flop [dict get $flops ring_clk] {
+    set se [$flop findITerm SE]
+    set old [$se getNet]
+    if {$old ne $scan_enable && $old ni $old_enables} { lappend old_enables $old }
+    $se disconnect
+    $se connect $ring_enable
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set ring_count [llength [dict get $flops ring_clk]]
+$ring_enable_buffer setLocation [expr {$sum_x / $ring_count}] [expr {$sum_y / $ring_count}]
+$ring_enable_buffer setPlacementStatus PLACED
+set removed_buffers 0
+while {[llength $old_enables] > 0} {
+    set net [lindex $old_enables 0]
+    set old_enables [lrange $old_enables 1 end]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} { continue }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        error "[$net getName] drove only ring SE pins from [[$driver getMaster] getName]"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    if {$upstream ne "NULL" && $upstream ne $scan_enable && $upstream ni $old_enables} { lappend old_enables $upstream }
+}
+puts "Ring node: $ring_count SE pins on scan_en_ring; removed $removed_buffers scan_en buffers left without loads"
+
 # Stitch each chain from its scan_in buffer to its scan_out gate
 set removed_ties 0
 dict for {chain entry} $chains {
@@ -256,7 +305,7 @@ dict for {chain entry} $chains {
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm Y] connect $gated
     [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $gate_enable
+    [$gate findITerm B] connect [expr {$clock eq "ring_clk" ? $ring_enable : $gate_enable}]
     place_near_port $gate "scan_out\[$chain\]"
     set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $gated
