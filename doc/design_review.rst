@@ -321,8 +321,10 @@ against it. Sign-off items are named as ``signoff`` reports them.
        worst slack falls below its target, and lists every swap and every miss left in
        ``reports/vt_eco.rpt``.
      - Sign-off of run 015: setup +5.1 ps at SS and clock pin slew 55.8 ps at TT pass. Two data
-       pins stay over the slew limit (0.357 ns), on nets that the router took 2.3 times their
-       length and whose drivers are already SLVT: listed in ``signoff/pending``
+       pins stay over the slew limit (0.357 ns), on nets that the global route took 2.3 times
+       their length after its last slew repair, and whose drivers are already SLVT: listed in
+       ``signoff/pending``. Global route now repairs slew twice more on its final routes and
+       prints the pins left over the limit (no full run has taken it yet)
    * - C11
      - Input ports have 0 ps of minimum input delay. In run 014 four paths from ``in_desc`` met
        hold by +10.0 ps on the global-route estimate and missed it by 2.3 ps at FF on the routed

@@ -175,6 +175,25 @@ global_route -start_incremental
 detailed_placement
 route_and_check -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 
+# Repair slew once more on the final routes, since each incremental route after a repair can
+# take a net round a new detour. In run 015 the net from wire8676 to wire8675 ran 209 um for
+# 91 um between its pins on the last global route, read 370 ps at SS on this estimate once
+# routed again, and 0.357 ns at sign-off; the stage had repaired slew only before that route.
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -hold -hold_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    route_and_check -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+}
+estimate_parasitics -global_routing
+report_check_types -max_slew -violators -corner slow > $reports/grt_slew.rpt
+set stream [open $reports/grt_slew.rpt]
+set slew_over [regexp -all {\(VIOLATED\)} [read $stream]]
+close $stream
+puts "Slew on the final routes at SS: $slew_over pins over the limit"
+
 # Report timing
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/grt_setup.rpt
