@@ -348,7 +348,8 @@ against it. Sign-off items are named as ``signoff`` reports them.
      - ``vt_eco`` saves nothing after extraction: it writes its swaps, and a session of its own
        applies them to the routed database. The final stage already writes its database and DEF
        before it extracts.
-     - Run 015 record; sign-off ``routing``, ``drc`` and ``lvs`` of the rerun from ``vt_eco``
+     - Run 015 record; sign-off ``routing``, ``drc`` and ``lvs`` of run 016 (the rerun from
+       ``vt_eco``): all pass, 0 markers
    * - C14
      - In shift mode sign-off's crossings check finds nine bits of ``u_ring_cdc.ack_data`` and
        ``u_ring_cdc.cmd_index`` with no select or enable that follows the listed synchroniser;

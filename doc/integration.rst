@@ -82,7 +82,7 @@ you time the top with these views:
   typical-only views, as the block is timed).
 * Each output has one clock-to-output arc, the latest arrival. Hold at the top against an output is
   therefore optimistic by the spread between the latest and the earliest arrival, which the check
-  reports for each corner (up to 110.8 ps at SS and 75.0 ps at FF on run 014). Keep that margin at the
+  reports for each corner (up to 109.6 ps at SS and 74.4 ps at FF on run 016). Keep that margin at the
   receiver, or time hold flat with the netlist and parasitics.
 * Setup and hold are single values, taken with an ideal transition at the port. A slow driver at the
   top slows the first gate inside the block, which the view does not see.
@@ -140,7 +140,8 @@ clock latency, or the whole arrival) plus 2 ps. The derates change each delay by
 most 5.3% of the derated delay, and the 2 ps cover rounding and the interpolation of the output
 load. A figure outside that band fails.
 
-On the routed database of run 014 every corner passed (``make handoff``, 16 min at three threads).
+On the routed database of run 016 every corner passed (``make handoff``, about 10 min at three
+threads: views 361 s, block timing 219 s).
 Each corner compared 1,532 figures (161 setup, 161 hold and 1,210 clock-to-output values), and the
 block was worse than its view by the amounts below, in picoseconds. The last column is the largest
 spread between the latest and the earliest arrival at an output, which the views do not carry.
@@ -148,9 +149,9 @@ spread between the latest and the earliest arrival at an output, which the views
 ======  ============  ============  ===============  =================
 Corner  Setup         Hold          Clock to output  Output spread
 ======  ============  ============  ===============  =================
-SS      15.8 to 50.0  16.1 to 31.4  27.9 to 40.7     110.8
-TT      12.3 to 36.0  12.6 to 24.7  20.2 to 30.4     87.2
-FF      10.4 to 28.2  10.6 to 21.0  16.0 to 24.6     75.0
+SS      20.8 to 50.4  18.3 to 31.9  27.5 to 40.0     109.6
+TT      15.5 to 36.5  14.3 to 24.4  19.9 to 30.0     85.7
+FF      12.5 to 28.9  11.9 to 20.7  15.7 to 24.4     74.4
 ======  ============  ============  ===============  =================
 
 ``make handoff-cases`` shows that the check fails on damaged views. Each case links a copy of the

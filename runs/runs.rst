@@ -170,3 +170,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0 in the router; 48,252 in sign-off's check (patches lost in vt_eco)
      - 10,565
      - :doc:`015-vt-eco`
+   * - 016
+     - 7e092e4, flow 92f78af
+     - Run 015 again from ``vt_eco``, which now keeps the router's patches
+     - +5.1 (sign-off)
+     - 0 (sign-off)
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0
+     - 10,565
+     - :doc:`016-patches-kept`

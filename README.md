@@ -7,7 +7,7 @@ waits between passes in a recirculation buffer, and leaves for the deparser as 1
 128 descriptor bits. The block is one flat level on ASAP7 at 1.0 GHz, built from a yield-approved
 cell list, with 22 SRAM macros. The switch holds four copies, one per packet pipeline.
 
-![Routed layout of run 014](doc/images/routed.png)
+![Routed layout of run 016](doc/images/routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), and the testbench plan in
@@ -21,14 +21,14 @@ lists the review findings and the test or run that covers each, and
 The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason from a report, a
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
 run 006. The design is **not signed off**, and release 1.0 has not been built. The latest full
-sign-off is run 015 (RTL of commit 7e092e4, flow of commit 09a91a7 from a fresh clone, with the
-`vt_eco` script of commit 9abfa9e and the GDS step of commit 9b5e5fb, signoff 1.6d): SIGNOFF
-FAIL with 21 checks passed. Setup, hold, clock pin slew and port buffers now pass; routing, drc
-and lvs failed because the new `vt_eco` stage saved a database whose router patches its
-extraction had dropped (fixed in commit be6fc6b), and slew (two pins) and crossings (nine bits
-in shift mode) failed. [runs/015-vt-eco.rst](runs/015-vt-eco.rst) has the record; the figures
-below are run 015's unless named otherwise. Run 013 (commit ab29314) is the last `make signoff`
-that ran in one command from a clean checkout.
+sign-off is run 016 (RTL of commit 7e092e4, flow of commit 92f78af, signoff 1.6d): SIGNOFF OPEN,
+26 checks passed, with slew (two pins) and crossings (nine bits in shift mode) open on the
+pending list. It restarted run 015 (a fresh clone of commit 09a91a7) from the `vt_eco` stage, so
+it is not one command from a clean checkout. Commits f45e669 and 0beaf3f carry the fixes for
+the two open items; no full run has taken them yet. The records are
+[runs/015-vt-eco.rst](runs/015-vt-eco.rst) and [runs/016-patches-kept.rst](runs/016-patches-kept.rst);
+the figures below are run 016's unless named otherwise. Run 013 (commit ab29314) is the last
+`make signoff` that ran in one command from a clean checkout.
 
 Closed:
 
@@ -38,28 +38,27 @@ Closed:
 * Approved cell view and its netlist check, constraints for `func` and `shift`, synthesis.
 * Floorplan, pins, macros, power grid, scan flop swap and placement; `signoff run --early` and
   the floorplan check pass on the placed database.
-* Run 015, in the full sign-off run: setup and hold met in both modes at SS, TT and FF (setup
-  +5.1 ps at SS, hold +1.8 ps at FF), clock pin slew (55.8 ps at TT, limit 60), port buffers,
-  grid, IR drop (2.07% on VSS, 0.91% on VDD, limit 3%), power (135.1 mW at TT), port register
-  skew (27.2 ps, limit 50), parasitics, equivalence, gate-level simulation, placement, macros,
-  constraints, exceptions, lock and the outline goal.
-* Run 015's own checks: scan shift (24 chains), four-state reset of the final netlist, and the
+* Run 016, in the full sign-off run: setup and hold met in both modes at SS, TT and FF (setup
+  +5.1 ps at SS, hold +1.8 ps at FF), clock pin slew (55.8 ps at TT, limit 60), routing (0
+  markers), drc, lvs, port buffers, grid, IR drop (2.07% on VSS, 0.91% on VDD, limit 3%), power
+  (135.1 mW at TT), port register skew (27.2 ps, limit 50), parasitics, equivalence, gate-level
+  simulation, placement, macros, constraints, exceptions, lock and the outline goal.
+* Run 016's own checks: scan shift (24 chains), four-state reset of the final netlist, and the
   cell check of every netlist pass. `scan_en` is timed in shift mode in the `clk` domain.
-* Hand-off views (`make handoff`) built from run 015's routed database and read back at SS, TT
+* Hand-off views (`make handoff`) built from run 016's routed database and read back at SS, TT
   and FF (`HANDOFF PASS` at each); the pin order is in [doc/pin_order.rst](doc/pin_order.rst).
 
-Open (run 015):
+Open (run 016):
 
-* Routing, drc and lvs: 48,252 markers in sign-off's routing check, V1 enclosure and corner
-  spacing markers in drc, and six M2 wires missing from the GDS, all from the router patches
-  that `vt_eco` dropped. Commit be6fc6b applies the swaps to the routed database instead; the
-  rerun from that stage has not been recorded yet.
 * Slew: 2 pins over 0.32 ns at SS, TT and FF (0.357 ns at SS at `wire8675/A`), repair buffers'
-  nets that the router took 2.3 times their length, with drivers already SLVT.
+  nets that the last incremental global route took round a detour after the stage's last slew
+  repair, with drivers already SLVT. Commit f45e669 repairs slew twice more on the final routes;
+  not yet taken by a full run.
 * Crossings: in shift mode, nine bits of `u_ring_cdc.ack_data` and `cmd_index` have no select or
   enable that sign-off traces to the listed synchroniser; `func` passes. The ring node's SE pins,
-  held at 1 in shift, share `scan_en` buffer nets with core flops' SE pins, since global route's
-  repair built one tree for both domains; the ring node needs a `scan_en` net of its own.
+  held at 1 in shift, share `scan_en` buffer nets with core flops' SE pins, since the repairs
+  built one tree for both domains. Commit 0beaf3f gives the ring node a `scan_en` buffer and net
+  of its own; not yet taken by a full run.
 * `scan_en` is held by case analysis at the ring node's 353 SE pins and the `scan_out[23]` gate
   in shift mode. Its paths there would be crossings, which the limits bound by 1 ns, while every
   shift input has at least 4.5 ns of input delay.
@@ -78,31 +77,31 @@ Open (run 015):
 
 ## Targets and results
 
-Figures from run 015 (RTL of commit 7e092e4, flow of commit 09a91a7 with `vt_eco` of commit
-9abfa9e, signoff 1.6d), unless the row names another; [runs/runs.rst](runs/runs.rst) lists every
+Figures from run 016 (RTL of commit 7e092e4, flow of commit 92f78af, signoff 1.6d; stages up to
+detailed routing from run 015, a fresh clone of commit 09a91a7), unless the row names another; [runs/runs.rst](runs/runs.rst) lists every
 run. Mutants and coverage are from signoff 1.6d on the RTL of commit 7e092e4.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup +5.1 ps at SS, hold +1.8 ps at FF, both modes; not signed off (other checks fail) | run 015, sign-off |
-| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 015, sign-off |
-| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 015, sign-off |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup +5.1 ps at SS, hold +1.8 ps at FF, both modes; not signed off (slew and crossings open) | run 016, sign-off |
+| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 016, sign-off |
+| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 016, sign-off |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
-| Placed instances | about 50,000 | 73,566 placed cells (54,879 synthesized cells with repair, hold and clock buffers), 7,994 taps and 22 macros; 73,588 leaf instances in the final netlist | run 015 (make-up in the specification from run 014) |
-| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.72% final | run 015, cell check |
-| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 015, cell check |
-| Starting utilization | 48% | 48.0% at the floorplan, 51.8% routed | runs 005, 015 |
-| Core shape and outline | about 1.6:1, long side north; die 85,000 to 86,700 um2 | 365.4 x 227.9 um core (1.60:1); die 85,853 um2 | run 015, sign-off `goals` |
-| Signal layers | M1 to M7, M8 and M9 power only | as set; router 0 markers, sign-off's routing check 48,252 (patches lost) | run 015, sign-off |
-| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 015 |
-| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.91% VDD, 2.07% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 015, sign-off |
+| Placed instances | about 50,000 | 73,566 placed cells (54,879 synthesized cells with repair, hold and clock buffers), 7,994 taps and 22 macros; 73,588 leaf instances in the final netlist | run 016 (make-up in the specification from run 014) |
+| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.72% final | run 016, cell check |
+| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 016, cell check |
+| Starting utilization | 48% | 48.0% at the floorplan, 51.8% routed | runs 005, 016 |
+| Core shape and outline | about 1.6:1, long side north; die 85,000 to 86,700 um2 | 365.4 x 227.9 um core (1.60:1); die 85,853 um2 | run 016, sign-off `goals` |
+| Signal layers | M1 to M7, M8 and M9 power only | as set; 0 markers in the router and in sign-off's routing check | run 016, sign-off |
+| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 016 |
+| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.91% VDD, 2.07% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 016, sign-off |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make verify`, signoff 1.6d |
 | Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `make verify`, signoff 1.6d |
-| Power at TT | (reported) | 135.1 mW | run 015, sign-off |
-| Clock pin slew at TT | at most 60 ps | 55.8 ps | run 015, sign-off |
-| Port register skew | within 50 ps of the mean | 27.2 ps at SS | run 015, sign-off |
-| Slew | at most 0.32 ns | 0.357 ns, 2 pins over at SS (TT and FF over too) | run 015, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; crossings, routing, drc, lvs, slack and clocks (stale pending rows only) and electrical fail | run 015, sign-off |
+| Power at TT | (reported) | 135.1 mW | run 016, sign-off |
+| Clock pin slew at TT | at most 60 ps | 55.8 ps | run 016, sign-off |
+| Port register skew | within 50 ps of the mean | 27.2 ps at SS | run 016, sign-off |
+| Slew | at most 0.32 ns | 0.357 ns, 2 pins over at SS (TT and FF over too) | run 016, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; crossings and electrical (slew) open on the pending list | run 016, sign-off |
 
 ## Tools
 
