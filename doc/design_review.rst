@@ -324,7 +324,9 @@ against it. Sign-off items are named as ``signoff`` reports them.
        pins stay over the slew limit (0.357 ns), on nets that the global route took 2.3 times
        their length after its last slew repair, and whose drivers are already SLVT: listed in
        ``signoff/pending``. Global route now repairs slew twice more on its final routes and
-       prints the pins left over the limit (no full run has taken it yet)
+       prints the pins left over the limit: tried on run 015's tree database, it buffered both
+       nets and left 0 pins over the limit on its estimate (run 016 record); no routed run has
+       taken it yet
    * - C11
      - Input ports have 0 ps of minimum input delay. In run 014 four paths from ``in_desc`` met
        hold by +10.0 ps on the global-route estimate and missed it by 2.3 ps at FF on the routed

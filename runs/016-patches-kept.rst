@@ -54,3 +54,19 @@ listed in ``signoff/pending``:
   ``scan_en`` buffer and net.
 
 Neither fix has been taken by a full run. The design is not signed off.
+
+Trial of the global-route change
+--------------------------------
+
+After this run, ``grt.tcl`` of commit f45e669 ran on run 015's ``10_cts.odb`` at twelve threads
+(run 015's thread count), outside the flow, in 2,363 s. Up to its new rounds it repeated run
+015's stage line for line (``Global route after repair`` there and here: setup -31.2 ps, hold
++10.0 ps). The two new rounds then found what the earlier repairs had left on the final routes::
+
+    [INFO RSZ-0038] Inserted 10 buffers in 9 nets.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    Slew on the final routes at SS: 0 pins over the limit
+
+Both of run 016's slew nets are among them: ``net8675`` now drives ``wire17187`` and
+``net11084`` drives ``wire17191``, new buffers in place of the long wires. Whether the routed
+wires then meet the limit at sign-off needs a full route, which this session did not run.
