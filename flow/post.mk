@@ -58,6 +58,13 @@ clock-report: $(CLOCK_REPORT_ODB)
 	    sed -n '/^Clock arrival/,$$p' $(PNR_DIR)/reports/clock_$$corner.log | tee $(PNR_DIR)/reports/clock_$$corner.rpt; \
 	done
 
+# Instances of the final database by origin, for the size make-up in the specification
+instance-count: $(PNR_DIR)/final.odb
+	@mkdir -p $(PNR_DIR)/reports
+	INSTANCE_COUNT_ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/instance_count.tcl > $(PNR_DIR)/reports/instance_count.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/reports/instance_count.log; exit 1; }
+	grep '^instance count:' $(PNR_DIR)/reports/instance_count.log | tee $(PNR_DIR)/reports/instance_count.rpt
+
 # Shift-mode timing of the final views, with scan_en's paths to the SE pins, one corner a session.
 # final.spef is the flow's own extraction; sign-off extracts its own wires.
 shift-report: $(PNR_DIR)/12_final.odb
@@ -99,4 +106,4 @@ scan-stitch-cases: $(PNR_DIR)/8_place.odb
 	        $(PNR_OPENROAD) flow/scripts/scan_stitch.tcl || exit 1; \
 	done
 
-.PHONY: scan_stitch cts grt route final clock-report shift-report scan-shift scan-shift-cases scan-stitch-cases
+.PHONY: scan_stitch cts grt route final clock-report instance-count shift-report scan-shift scan-shift-cases scan-stitch-cases

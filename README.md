@@ -129,4 +129,5 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
 | `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, threshold-voltage swaps on the routed database (`vt_eco`), final views and GDS |
 | `make signoff` | Every stage from a clean checkout, then the hand-off views (`make handoff`), the project's own checks on the final views (scan shift, four-state reset simulation, clock report, shift-mode timing report, cell check of every netlist) and the full `signoff` run (hours). Every step runs, and the target fails if any failed |
+| `make instance-count` | Instances of the final database by origin (synthesized, tie copies, hold, repair, port, clock, scan, taps, macros), the make-up that the specification gives |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs, pin order, cell-list script and runs table in `build/handoff/`, each read back and checked; `make handoff-cases` shows the check failing on damaged views |
