@@ -325,8 +325,9 @@ against it. Sign-off items are named as ``signoff`` reports them.
        their length after its last slew repair, and whose drivers are already SLVT: listed in
        ``signoff/pending``. Global route now repairs slew twice more on its final routes and
        prints the pins left over the limit: tried on run 015's tree database, it buffered both
-       nets and left 0 pins over the limit on its estimate (run 016 record); no routed run has
-       taken it yet
+       nets and left 0 pins over the limit on its estimate (run 016 record). Sign-off of run 017
+       (fresh clone, one ``make signoff``): slew passes at every mode and corner (worst 0.3015
+       ns at SS), setup +7.1 ps at SS, clock pin slew 55.979 ps at TT
    * - C11
      - Input ports have 0 ps of minimum input delay. In run 014 four paths from ``in_desc`` met
        hold by +10.0 ps on the global-route estimate and missed it by 2.3 ps at FF on the routed
@@ -334,7 +335,8 @@ against it. Sign-off items are named as ``signoff`` reports them.
      - Serious
      - Global route repairs hold with the input ports' minimum delay 15 ps below the
        constraints' value, and restores it before its reports.
-     - Sign-off ``slack`` of run 015: hold +1.8 ps at FF in both modes
+     - Sign-off ``slack`` of run 015: hold +1.8 ps at FF in both modes; run 017: +0.4 ps at FF
+       (worst endpoint between two core registers, into ``template_pass[111]``)
    * - C12
      - The ``scan_out`` gates of row C4 put logic straight on ``scan_en`` and on the 24
        ``scan_out`` ports, which sign-off's ``port_buffers`` check fails (25 ports in run 014).
@@ -363,6 +365,7 @@ against it. Sign-off items are named as ``signoff`` reports them.
        ring chain's ``scan_out`` gate to a ``scan_en`` buffer and net of their own, and the
        shift constraints hold that buffer's output (the SE pins themselves before stitching).
        Tried on run 015's placement: 354 loads on ``scan_en_ring``, all of the ring node; ring
-       SE pins read 1 and core SE pins stay free in shift. No full run has taken it yet; listed
-       in ``signoff/pending`` until one does.
-     - Sign-off ``crossings`` of run 015
+       SE pins read 1 and core SE pins stay free in shift.
+     - Sign-off ``crossings`` of run 017: ``qualified/u_ring_node.req_seq`` passes in both
+       modes (271 crossings); stitching printed ``Ring node: 353 SE pins on scan_en_ring``.
+       The misses themselves: sign-off ``crossings`` of run 015

@@ -82,7 +82,7 @@ you time the top with these views:
   typical-only views, as the block is timed).
 * Each output has one clock-to-output arc, the latest arrival. Hold at the top against an output is
   therefore optimistic by the spread between the latest and the earliest arrival, which the check
-  reports for each corner (up to 109.6 ps at SS and 74.4 ps at FF on run 016). Keep that margin at the
+  reports for each corner (up to 110.9 ps at SS and 74.6 ps at FF on run 017). Keep that margin at the
   receiver, or time hold flat with the netlist and parasitics.
 * Setup and hold are single values, taken with an ideal transition at the port. A slow driver at the
   top slows the first gate inside the block, which the view does not see.
@@ -140,8 +140,8 @@ clock latency, or the whole arrival) plus 2 ps. The derates change each delay by
 most 5.3% of the derated delay, and the 2 ps cover rounding and the interpolation of the output
 load. A figure outside that band fails.
 
-On the routed database of run 016 every corner passed (``make handoff``, about 10 min at three
-threads: views 361 s, block timing 219 s).
+On the routed database of run 017 (the release run, commit c2f551d) every corner passed inside
+``make signoff`` (views 316 s, block timing 227 s, at three threads).
 Each corner compared 1,532 figures (161 setup, 161 hold and 1,210 clock-to-output values), and the
 block was worse than its view by the amounts below, in picoseconds. The last column is the largest
 spread between the latest and the earliest arrival at an output, which the views do not carry.
@@ -149,9 +149,9 @@ spread between the latest and the earliest arrival at an output, which the views
 ======  ============  ============  ===============  =================
 Corner  Setup         Hold          Clock to output  Output spread
 ======  ============  ============  ===============  =================
-SS      20.8 to 50.4  18.3 to 31.9  27.5 to 40.0     109.6
-TT      15.5 to 36.5  14.3 to 24.4  19.9 to 30.0     85.7
-FF      12.5 to 28.9  11.9 to 20.7  15.7 to 24.4     74.4
+SS      21.0 to 51.3  19.1 to 31.7  27.8 to 40.6     110.9
+TT      15.9 to 37.5  15.0 to 24.3  20.3 to 30.5     86.5
+FF      13.0 to 30.0  12.5 to 20.7  16.0 to 24.6     74.6
 ======  ============  ============  ===============  =================
 
 ``make handoff-cases`` shows that the check fails on damaged views. Each case links a copy of the
@@ -182,20 +182,44 @@ Clocks and resets
 own clocks, active high, and must be held for at least two cycles of their clock. Each can be
 applied alone. The outcome at the ports is given in :doc:`interface` (Resets).
 
-The block's own clock tree starts at its ``clk`` pin. At the slow corner its registers take the
-clock 402 to 533 ps after the pin, 455 ps on the mean, and at the fast corner 236 to 327 ps, 274
-ps on the mean (run 014, clock report on placement wires).
-The port budgets count from that mean: inputs may arrive 400 ps after it, and outputs are valid
-within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. These
-are the budgets that the block is built to; the README says which of them it meets.
+The block's own clock tree starts at its ``clk`` pin, and the ring node's at ``ring_clk``. On
+the routed and extracted block of run 017 the registers take the clock as below, in
+picoseconds after the pin: the shortest and longest insertion are the timing views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` (rising and falling edge), and the mean and
+the spread at the port registers are sign-off's ``clocks`` check (latest register against the
+mean of all).
+
+=========  ======  =============  ======  =================================
+Clock      Corner  Insertion      Mean    Port registers, worst from mean
+=========  ======  =============  ======  =================================
+clk        SS      307.5 - 540.1  407.7   28.4 (1,394 registers)
+clk        FF      194.2 - 345.0  248.0   21.0
+ring_clk   SS      216.6 - 259.2  241.6   12.9 (353 registers)
+ring_clk   FF      138.6 - 172.0  153.9   10.1
+=========  ======  =============  ======  =================================
+
+The port budgets count from the mean: inputs may arrive 400 ps after it, and outputs are valid
+within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. The
+block meets all of them in run 017: these are the constraints' input and output delays, and
+sign-off's ``slack`` check passes in both modes at SS, TT and FF (worst output setup +99.8 ps
+at SS, worst output hold +53.6 ps at FF).
+
+Hold inside the block is met by 0.4 ps at FF (``u_pass_ctrl.control_write_data[94]`` to
+``template_pass[111]``, sign-off of run 017). Flat timing of a top that reads the block's
+netlist and parasitics can show internal hold a few ps worse than the block alone; time the top
+with the timing views, or expect such paths in a flat run.
 
 Power
 -----
 
 The block has one supply (VDD, VSS) with its pins on M9. M8 and M9 inside the block carry power
 only, so the top can route over the block on M8 and M9 only where it keeps the block's straps.
-The static IR drop limit of 3% of the supply is the block's own share. The top grid's drop to the
-block's pins adds to it, and the chip's budget must allow for both.
+
+On the workload run of the testbench (``test=workload``, 13.6 us, func mode, TT) the block takes
+135.1 mW, of which the 22 SRAMs' estimated power is 117.2 mW (sign-off ``power``, run 017). The
+static IR drop with the supplies ideal at the M9 pins is 0.91% on VDD and 2.11% on VSS (14.8 mV,
+sign-off ``ir``, run 017), against the block's share of 3% of the supply. The top grid's drop to
+the block's pins adds to it, and the chip's budget must allow for both.
 
 Test
 ----

@@ -142,25 +142,30 @@ serves both the command and the read data, which keeps the ring side within its 
 
 The requirement's "about 50,000 placed instances" was an estimate made before synthesis.
 ``LAYER_BYTES`` is 40, the lower end of its range, and the design is neither padded nor cut to
-meet the estimate. The routed block of run 014 holds the instances below (``12_final.odb``,
-counted by instance name, fill cells left out).
+meet the estimate. The routed block of run 017 (the release run, commit c2f551d) holds the
+instances below: ``make instance-count`` (``scripts/instance_count.tcl``) on ``final.odb``,
+which sorts each instance by its master and by the name that the stage that made it gives, and
+leaves fill cells out.
 
-==========================================================  ========
-Instances (run 014, routed)                                 Count
-==========================================================  ========
-Synthesized cells, flip-flops included, with their resizes  55,167
-Hold buffers of the tree and global-route stages            3,604
-Slew, capacitance and timing repair buffers                 10,545
-Clock tree buffers and long-wire buffers                    4,103
-Scan input buffers and ``scan_out`` gates                   48
-Tap cells                                                   7,994
-SRAM macros                                                 22
-Total placed                                                81,483
-==========================================================  ========
+=========================================================================  ========
+Instances (run 017, routed)                                                Count
+=========================================================================  ========
+Synthesized cells, flip-flops included, with their resizes                 54,853
+Tie cells copied for each load (``repair_tie_fanout``)                     270
+Hold buffers of the tree and global-route stages                           3,662
+Slew, capacitance, fanout and timing repair buffers                        11,890
+Port buffers                                                               1,310
+Clock tree buffers, the tree's port buffers and clock-gate delay buffers   1,494
+Scan input buffers, ``scan_en`` buffers and ``scan_out`` gates             74
+Tap and row-end cells                                                      7,994
+SRAM macros                                                                22
+Total placed                                                               81,569
+=========================================================================  ========
 
-Synthesis alone gives 54,879 cells. The taps (one every 25 um in each row) and the repair and
-hold buffers, which the slow corner and the hold margins call for, make up most of the rest. The
-final netlist, which leaves out taps and fill, has 73,489 leaf instances.
+Synthesis alone gives 54,879 cells (sign-off's ``size`` check counts 49,471 without buffers and
+ties); 26 of them are not in the routed block. The taps (one every 25 um in each row) and the
+repair and hold buffers, which the slow corner and the hold margins call for, make up most of
+the rest. Sign-off's ``placement`` check counts 73,553 placed cells, taps and macros left out.
 
 Clocks
 ------

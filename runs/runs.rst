@@ -180,3 +180,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,565
      - :doc:`016-patches-kept`
+   * - 017
+     - 7e092e4, flow c2f551d
+     - Fresh clone, ``make signoff`` in one command (3 h 28 min); own scan_en net for the ring node, two more slew rounds at global route; every check passes (stale pending rows only); release bars with commit 1ecdd56
+     - +7.1 (sign-off; global route -30.7)
+     - 0 (sign-off)
+     - +0.4 (sign-off, FF)
+     - 0
+     - 0
+     - 10,569
+     - :doc:`017-release`
