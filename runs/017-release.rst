@@ -101,7 +101,17 @@ bits failing to none; setup +5.1 to +7.1 ps; hold at FF +1.8 to +0.4 ps.
 Release bars
 ------------
 
-Recorded in the release section of the README and in ``runs/runs.rst`` once the run has ended.
+``signoff run signoff/lamoni_encap.toml --release -j 13 --out build/signoff_release`` at commit
+1ecdd56 (empty ``signoff/pending``), from 14:16 to 15:11 on the same build::
+
+    SIGNOFF PASS lamoni_encap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the run above (setup +7.1 ps at SS, hold +0.4 ps at FF, slew, clock slew
+55.979 ps, IR 2.109%, power 135.1 mW), and ``record`` passes against run 017's
+``runs/signoff.csv`` (17 of 17 items). Release 1.0 is commit 1ecdd56.
+
+The hand-off folder holds a copy of ``runs/runs.rst`` as it stood at commit c2f551d, without
+this run's row.
 
 Weaknesses left
 ---------------

@@ -182,7 +182,7 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - :doc:`016-patches-kept`
    * - 017
      - 7e092e4, flow c2f551d
-     - Fresh clone, ``make signoff`` in one command (3 h 28 min); own scan_en net for the ring node, two more slew rounds at global route; every check passes (stale pending rows only); release bars with commit 1ecdd56
+     - Fresh clone, ``make signoff`` in one command (3 h 28 min); own scan_en net for the ring node, two more slew rounds at global route; every check passes (stale pending rows only); ``signoff run --release`` at commit 1ecdd56: SIGNOFF PASS (release 1.0)
      - +7.1 (sign-off; global route -30.7)
      - 0 (sign-off)
      - +0.4 (sign-off, FF)

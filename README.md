@@ -27,7 +27,10 @@ commit c2f551d with an empty `build/`, as one command (3 h 28 min), with the han
 the project's checks. Every check of the design passed in it; its verdict was SIGNOFF FAIL only
 because the pending rows of the previous run had nothing left under them, which sign-off fails
 until they are removed. Commit 1ecdd56 removed them (the pending list is now empty) and took the
-run's `runs/signoff.csv`. The run with the release bars (`signoff run signoff/lamoni_encap.toml --release`) on run 017's build, at commit 1ecdd56, has not ended as of this commit, so the design is **not yet signed off** and release 1.0 is not declared. The record is
+run's `runs/signoff.csv`. `signoff run signoff/lamoni_encap.toml --release` then ran on run 017's build at commit 1ecdd56
+and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable: frozen, antenna, rebuilt, levels,
+faults; nothing pending). The design is signed off, and **release 1.0 is commit 1ecdd56** (tag
+`v1.0`); later commits change documents only. The record is
 [runs/017-release.rst](runs/017-release.rst), and every figure below is run 017's unless the row
 names another.
 
@@ -77,7 +80,7 @@ row names another; [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | setup +7.1 ps at SS, hold +0.4 ps at FF, both modes | run 017, sign-off |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | met: setup +7.1 ps at SS, hold +0.4 ps at FF, both modes | run 017, sign-off |
 | Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 017, sign-off |
 | Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 017, sign-off |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
@@ -95,7 +98,7 @@ row names another; [runs/runs.rst](runs/runs.rst) lists every run.
 | Clock pin slew at TT | at most 60 ps | 55.979 ps | run 017, sign-off |
 | Port register skew | within 50 ps of the mean | 28.4 ps at SS | run 017, sign-off |
 | Slew | at most 0.32 ns | 0.3015 ns at SS, no pin over | run 017, sign-off |
-| Sign-off | SIGNOFF PASS | every check passed; verdict SIGNOFF FAIL from the previous run's pending rows only (removed in commit 1ecdd56); the release-bar run had not ended at this commit | run 017 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, nothing pending (inside `make signoff`: every check passed, verdict FAIL only from the previous run's stale pending rows, removed in commit 1ecdd56) | run 017, `signoff run --release` at commit 1ecdd56 |
 
 ## Tools
 
