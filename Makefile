@@ -1,7 +1,10 @@
 # lamoni_encap build
 
 CONFIG := signoff/lamoni_encap.toml
+ECO_CONFIG := signoff/lamoni_encap_eco1.toml
 JOBS ?= 8
+# The two sign-off runs of make signoff share JOBS
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(JOBS) + 1) / 2 )))
 
 .PHONY: all bench verify coverage early fourstate fourstate-final ci signoff clean
 
@@ -10,6 +13,7 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include flow/post.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # Testbench, mutants and coverage on the RTL
@@ -35,18 +39,28 @@ fourstate: build/synth/synth.done
 # Everything that CI runs on a landing
 ci: verify fourstate ci-flow early check-floorplan check-cells
 
-# Full rebuild to GDS, the hand-off views, the project's own checks on the final views, and sign-off.
+# Full rebuild to GDS, the ECO on its routed database, the hand-off views of the ECO, the
+# project's own checks on both final views, and sign-off of both, side by side.
 # Every step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS = scan-shift fourstate-final clock-report shift-report check-cells
 
-signoff: final
+signoff: final eco
+	@mkdir -p build/logs
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_NETLISTS="$(SYNTH_DIR)/lamoni_encap.v $(PNR_DIR)/8_place.v $(PNR_DIR)/final.v" \
 	        || failed="$$failed $$check"; \
 	done; \
-	signoff run $(CONFIG) -j $(JOBS) --record || failed="$$failed signoff"; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: $(CONFIG) and $(ECO_CONFIG), $(SIGNOFF_JOBS) jobs each"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/logs/signoff_main.log 2>&1 & main=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record > build/logs/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$main || failed="$$failed signoff:lamoni_encap"; \
+	wait $$eco || failed="$$failed signoff:lamoni_encap_eco1"; \
+	cat build/logs/signoff_main.log build/logs/signoff_eco1.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in:$$failed"; exit 1; fi
 
 # Four-state reset simulation of the final netlist

@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-HANDOFF_SOURCE ?= $(PNR_DIR)
+HANDOFF_SOURCE ?= $(ECO_DIR)
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_FUNC_SDC = flow/constraints/lamoni_encap_func.sdc

@@ -7,6 +7,10 @@ PNR_TYP_LIBS ?= $(PNR_TYP_CELL_LIBS) $(PNR_MACROS:%=$(PNR_PLATFORM_DIR)/lib/NLDM
 PNR_GDS ?= $(foreach vt,R L SL,$(PNR_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_TIMING = $(PNR_LIBS) $(PNR_FAST_LIBS) $(PNR_SDC) $(PNR_SIGNOFF_SDC)
 CLOCK_REPORT_ODB ?= $(PNR_DIR)/10_cts.odb
+CLOCK_REPORT_DIR ?= $(PNR_DIR)/reports
+SHIFT_REPORT_ODB ?= $(PNR_DIR)/12_final.odb
+SHIFT_REPORT_SPEF ?= $(dir $(SHIFT_REPORT_ODB))final.spef
+SHIFT_REPORT_DIR ?= $(PNR_DIR)/reports
 
 export PNR_FAST_LIBS PNR_TYP_LIBS
 
@@ -50,12 +54,12 @@ final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
 
 # Clock skew and insertion at both corners, one corner a session
 clock-report: $(CLOCK_REPORT_ODB)
-	@mkdir -p $(PNR_DIR)/reports
+	@mkdir -p $(CLOCK_REPORT_DIR)
 	@for corner in slow fast; do \
 	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_CORNER=$$corner \
-	        $(PNR_OPENROAD) scripts/clock_report.tcl > $(PNR_DIR)/reports/clock_$$corner.log 2>&1 \
-	        || { tail -5 $(PNR_DIR)/reports/clock_$$corner.log; exit 1; }; \
-	    sed -n '/^Clock arrival/,$$p' $(PNR_DIR)/reports/clock_$$corner.log | tee $(PNR_DIR)/reports/clock_$$corner.rpt; \
+	        $(PNR_OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1 \
+	        || { tail -5 $(CLOCK_REPORT_DIR)/clock_$$corner.log; exit 1; }; \
+	    sed -n '/^Clock arrival/,$$p' $(CLOCK_REPORT_DIR)/clock_$$corner.log | tee $(CLOCK_REPORT_DIR)/clock_$$corner.rpt; \
 	done
 
 # Instances of the final database by origin, for the size make-up in the specification
@@ -67,15 +71,15 @@ instance-count: $(PNR_DIR)/final.odb
 
 # Shift-mode timing of the final views, with scan_en's paths to the SE pins, one corner a session.
 # final.spef is the flow's own extraction; sign-off extracts its own wires.
-shift-report: $(PNR_DIR)/12_final.odb
-	@mkdir -p $(PNR_DIR)/reports
+shift-report: $(SHIFT_REPORT_ODB)
+	@mkdir -p $(SHIFT_REPORT_DIR)
 	@for corner in slow fast; do \
-	    SHIFT_REPORT_ODB=$(PNR_DIR)/12_final.odb SHIFT_REPORT_SPEF=$(PNR_DIR)/final.spef \
+	    SHIFT_REPORT_ODB=$(SHIFT_REPORT_ODB) SHIFT_REPORT_SPEF=$(SHIFT_REPORT_SPEF) \
 	    SHIFT_REPORT_CORNER=$$corner SHIFT_REPORT_SDC=flow/constraints/lamoni_encap_shift.sdc \
-	        $(PNR_OPENROAD) scripts/shift_report.tcl > $(PNR_DIR)/reports/shift_$$corner.log 2>&1 \
-	        || { tail -5 $(PNR_DIR)/reports/shift_$$corner.log; exit 1; }; \
-	    sed -n '/^Shift mode at/,$$p' $(PNR_DIR)/reports/shift_$$corner.log > $(PNR_DIR)/reports/shift_$$corner.rpt; \
-	    grep "^Shift mode at" $(PNR_DIR)/reports/shift_$$corner.rpt || { echo "shift-report: no summary line"; exit 1; }; \
+	        $(PNR_OPENROAD) scripts/shift_report.tcl > $(SHIFT_REPORT_DIR)/shift_$$corner.log 2>&1 \
+	        || { tail -5 $(SHIFT_REPORT_DIR)/shift_$$corner.log; exit 1; }; \
+	    sed -n '/^Shift mode at/,$$p' $(SHIFT_REPORT_DIR)/shift_$$corner.log > $(SHIFT_REPORT_DIR)/shift_$$corner.rpt; \
+	    grep "^Shift mode at" $(SHIFT_REPORT_DIR)/shift_$$corner.rpt || { echo "shift-report: no summary line"; exit 1; }; \
 	done
 
 # Shift simulation of every chain on the final netlist
