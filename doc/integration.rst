@@ -15,8 +15,10 @@ constraints and the block's timing figures go to ``build/handoff_work/``. ``make
 after the final views.
 
 By default the target reads ``final.odb``, ``final.gds``, ``final.v`` and ``final.def`` from
-``build/pnr/`` and runs the flow up to them if needed. To build the views from a routed database in
-another folder, you name that folder and the cell view that it was built with::
+``build/eco1/``, the result of ECO 1 on the routed database of ``build/pnr/``, and runs the flow
+and the ECO up to them if needed. Release 1.0's views come from ``build/pnr/`` itself
+(``make handoff HANDOFF_SOURCE=build/pnr``). To build the views from a routed database in another
+folder, you name that folder and the cell view that it was built with::
 
     make handoff HANDOFF_SOURCE=/path/to/pnr CELLLIST_DIR=/path/to/celllist
 
@@ -37,6 +39,10 @@ View                            Contents
 ``build_celllist.py``           Script that builds the approved cell view
 ``runs.rst``                    Runs table
 ==============================  ===========================================================
+
+``runs.rst`` is copied from the checkout that builds the views, before the run that builds them
+gets its row. The table in a hand-off folder therefore ends with the run before it, and the row
+of the run that made the views is in the repository's ``runs/runs.rst``.
 
 Abstract
 ~~~~~~~~

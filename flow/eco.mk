@@ -29,6 +29,9 @@ $(ECO_DIR)/$(2).odb: $(ECO_DIR)/stamps/$(1).hash
 	@grep "Maximum resident\|Elapsed (wall" $(ECO_DIR)/logs/$(1).time
 endef
 
+# The final stage writes its SPEF beside its database
+$(PNR_DIR)/final.spef: $(PNR_DIR)/12_final.odb ;
+
 $(eval $(call eco_stage,eco1_hold,1_eco,$(ECO_START_ODB) $(ECO_START_SPEF) $(PNR_TIMING)))
 $(eval $(call eco_stage,eco1_final,final,$(ECO_DIR)/1_eco.odb $(PNR_TIMING)))
 
