@@ -10,6 +10,11 @@ ECO_SDC ?= $(PNR_SDC)
 ECO_THREADS ?= 8
 ECO_HOLD_TARGET ?= 9
 ECO_SETUP_FLOOR ?= 10
+# swap: threshold swaps on the hold paths, no new cell or wire (eco1_swap.tcl)
+# insert: delay cells and an incremental route (eco1_hold.tcl), which needs a detailed route
+# over the whole die; see runs/018-eco1.rst
+ECO_METHOD ?= swap
+ECO_SCRIPT = $(if $(filter insert,$(ECO_METHOD)),eco1_hold,eco1_swap)
 ECO_NETLISTS = $(SYNTH_DIR)/lamoni_encap.v $(PNR_DIR)/8_place.v $(ECO_DIR)/final.v
 
 export ECO_DIR ECO_START_ODB ECO_START_SPEF ECO_SDC ECO_HOLD_TARGET ECO_SETUP_FLOOR
@@ -32,7 +37,7 @@ endef
 # The final stage writes its SPEF beside its database
 $(PNR_DIR)/final.spef: $(PNR_DIR)/12_final.odb ;
 
-$(eval $(call eco_stage,eco1_hold,1_eco,$(ECO_START_ODB) $(ECO_START_SPEF) $(PNR_TIMING)))
+$(eval $(call eco_stage,$(ECO_SCRIPT),1_eco,$(ECO_START_ODB) $(ECO_START_SPEF) $(PNR_TIMING)))
 $(eval $(call eco_stage,eco1_final,final,$(ECO_DIR)/1_eco.odb $(PNR_TIMING)))
 
 $(ECO_DIR)/klayout.lyt: $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_LEFS)
