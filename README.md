@@ -125,6 +125,12 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 | `make synth` | Approved cell view and synthesis |
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
 | `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, threshold-voltage swaps on the routed database (`vt_eco`), final views and GDS |
-| `make signoff` | Every stage from a clean checkout, then the hand-off views (`make handoff`), the project's own checks on the final views (scan shift, four-state reset simulation, clock report, shift-mode timing report, cell check of every netlist) and the full `signoff` run (hours). Every step runs, and the target fails if any failed |
+| `make eco` | ECO 1 on the routed database of `build/pnr/`: threshold swaps on the hold paths below +9 ps (`ECO_METHOD=insert` puts in delay cells and routes them instead), then its final views and GDS in `build/eco1/` |
+| `make signoff` | Every stage from a clean checkout and ECO 1, then the hand-off views of the ECO (`make handoff`), the project's own checks on both final views (scan shift, four-state reset simulation, clock report, shift-mode timing report, cell check of every netlist) and the two `signoff` runs, `lamoni_encap` and `lamoni_encap_eco1`, side by side (hours). Every step runs, and the target fails if any failed |
 | `make instance-count` | Instances of the final database by origin (synthesized, tie copies, hold, repair, port, clock, scan, taps, macros), the make-up that the specification gives |
-| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs, pin order, cell-list script and runs table in `build/handoff/`, each read back and checked; `make handoff-cases` shows the check failing on damaged views |
+| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs, pin order, cell-list script and runs table in `build/handoff/`, from the ECO's database, each read back and checked (`HANDOFF_SOURCE=build/pnr` takes release 1.0's); `make handoff-cases` shows the check failing on damaged views |
+
+Run one `make` at a time in a build folder: two at once race on the stage stamps. A full
+`make signoff` took 3 h 28 min in run 017 on a machine with 15 cores and 48 GB; the time varies
+with the machine and its load (run 018's detailed route alone took 2 h 23 min on the same kind
+of machine).
