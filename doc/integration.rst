@@ -160,6 +160,10 @@ TT      15.9 to 37.5  15.0 to 24.3  20.3 to 30.5     86.5
 FF      13.0 to 30.0  12.5 to 20.7  16.0 to 24.6     74.6
 ======  ============  ============  ===============  =================
 
+The views of ECO 1 (run 018, ``build/eco1/``) also passed at every corner, block minus view at SS:
+setup 20.7 to 50.8 ps, hold 18.1 to 31.7 ps, clock-to-output 27.7 to 40.8 ps, output spread
+110.0 ps (FF: 12.4 to 29.2, 11.9 to 20.9 and 15.8 to 24.5 ps).
+
 ``make handoff-cases`` shows that the check fails on damaged views. Each case links a copy of the
 hand-off folder, damages one file and runs the check at SS, which must end with ``HANDOFF FAIL``.
 
@@ -210,10 +214,15 @@ block meets all of them in run 017: these are the constraints' input and output 
 sign-off's ``slack`` check passes in both modes at SS, TT and FF (worst output setup +99.8 ps
 at SS, worst output hold +53.6 ps at FF).
 
-Hold inside the block is met by 0.4 ps at FF (``u_pass_ctrl.control_write_data[94]`` to
-``template_pass[111]``, sign-off of run 017). Flat timing of a top that reads the block's
-netlist and parasitics can show internal hold a few ps worse than the block alone; time the top
-with the timing views, or expect such paths in a flat run.
+Hold inside the block is met by 0.4 ps at FF in release 1.0 (``u_pass_ctrl.control_write_data[94]``
+to ``template_pass[111]``, sign-off of run 017). ECO 1 (run 018) raises it on a rebuild of release
+1.0's commit: functional hold at FF goes from +3.2 to +9.1 ps in sign-off, and setup stays at
++5.5 ps at SS. Shift mode keeps +2.5 ps at FF, from ``scan_en`` to the SE pin of
+``u_recirc_ctrl.free_map[29]``, so the ECO does not reach its +6 ps and is not signed off. Flat
+timing of a top that reads the block's netlist and parasitics can show internal hold 4 to 6 ps
+worse than the block alone; time the top with the timing views, or expect such paths in a flat
+run. The views of ``build/handoff/`` are built from the ECO's database (``build/eco1/``); those of
+release 1.0, the signed-off hand-off, are built with ``HANDOFF_SOURCE=build/pnr``.
 
 Power
 -----

@@ -135,9 +135,49 @@ Peak memory                 39.9 GB (stopped)      2.99 GB
 Markers                     159 at 60% of iter. 0  none (no routing)
 ==========================  =====================  =====================
 
+The project's checks
+--------------------
+
+On the rebuild (``build/pnr/``): scan shift ``SCAN PASS: 24 chains``, four-state reset of the
+final netlist, clock report (clk skew 130.7 ps at SS and 91.2 ps at FF on the tree database, as in
+run 017), shift report (hold +17.9 ps at SS and +3.2 ps at FF) and the cell check pass.
+
+On the ECO's views (``build/eco1/``, ``make eco-scan-shift eco-fourstate eco-clock-report
+eco-shift-report eco-check-cells``): ``SCAN PASS: 24 chains``, ``fourstate: PASS
+build/eco1/final.v``, the clock report on the routed and extracted wires (clk skew 137.5 ps at SS,
+81.1 ps at FF), the shift report (``Shift mode at fast: ... hold WNS 6.6 ps``, at the SE pin of
+``u_recirc_ctrl.free_map[29]``) and ``check-cells: PASS`` (no removed cell; the swapped flops are
+RVT). ``make handoff`` built the views from the ECO's database and read them back: ``HANDOFF
+PASS`` at SS, TT and FF.
+
+The first try at the rebuild's ``scan-shift`` and ``handoff`` stopped at once with ``mv: cannot
+stat 'build/pnr/stamps/floorplan.hash.new'``: they had been started beside another ``make`` in
+the same build, and the two raced on the stage stamps. Run one at a time, both passed, and no
+stage ran again.
+
 Sign-off
 --------
 
 ``signoff run signoff/lamoni_encap.toml -j 6 --record`` and
-``signoff run signoff/lamoni_encap_eco1.toml -j 6 --record`` were started side by side on this
-build at 03:50, after the ECO's final views.
+``signoff run signoff/lamoni_encap_eco1.toml -j 6 --record`` ran side by side on this build
+(signoff 1.6d), from 03:50. Worst slack from each check's reports, in ps:
+
+==================  =====================  =====================
+Mode and corner     Rebuild (lamoni_encap)  ECO 1 (lamoni_encap_eco1)
+==================  =====================  =====================
+func SS setup       +5.5                   +5.5
+func FF hold        +3.2                   +9.1
+shift FF hold       +2.5                   +2.5
+func TT hold        +10.2                  +14.5
+==================  =====================  =====================
+
+Shift mode at FF reads +2.5 ps in both, on a path that the functional constraints do not time:
+``scan_en`` (minimum input delay 0 from the clock's mean arrival) through its buffer tree to the
+SE pin of ``u_recirc_ctrl.free_map[29]``. The flow's own shift report read +6.6 ps on the same
+path, 4.1 ps above sign-off, where the functional paths agreed (+9.1 ps in both). The swaps read only
+the functional constraints, so the ECO did not see it, and the goal of +6 ps is missed.
+``signoff/pending`` lists it. The next attempt is a swap pass with the shift constraints on the
+``scan_en`` tree's cells. They drive only SE pins and the clock gates' test enables, with about
+3.5 ns of setup room in shift, and func mode holds ``scan_en`` at 0, so it times none of them.
+
+``frozen`` passed (7 of 7 items: ports, pins, pin order, outline, clock tree, logic, placement).

@@ -22,17 +22,33 @@ The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason 
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
 run 006.
 
-Run 017 is one `make signoff PNR_THREADS=12 PNR_THREADS_route=14 JOBS=12` from a fresh clone of
-commit c2f551d with an empty `build/`, as one command (3 h 28 min), with the hand-off views and
-the project's checks. Every check of the design passed in it; its verdict was SIGNOFF FAIL only
-because the pending rows of the previous run had nothing left under them, which sign-off fails
-until they are removed. Commit 1ecdd56 removed them (the pending list is now empty) and took the
-run's `runs/signoff.csv`. `signoff run signoff/lamoni_encap.toml --release` then ran on run 017's build at commit 1ecdd56
-and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable: frozen, antenna, rebuilt, levels,
-faults; nothing pending). The design is signed off, and **release 1.0 is commit 1ecdd56** (tag
-`v1.0`); later commits change documents only. The record is
-[runs/017-release.rst](runs/017-release.rst), and every figure below is run 017's unless the row
-names another.
+Release 1.0 is commit 1ecdd56, signed off on run 017: one `make signoff
+PNR_THREADS=12 PNR_THREADS_route=14 JOBS=12` from a fresh clone of commit c2f551d (3 h 28 min),
+then `signoff run signoff/lamoni_encap.toml --release` at commit 1ecdd56, which gave
+**SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable;
+nothing pending). The record is [runs/017-release.rst](runs/017-release.rst).
+
+ECO 1 (run 018, [runs/018-eco1.rst](runs/018-eco1.rst)) raises hold inside the block for flat
+timing at the top. It ran on a rebuild of release 1.0's commit (a fresh clone of 9ff462b, `make
+final` at the same thread counts), because run 017's build was gone. That rebuild is not run
+017's database: global route parted from run 017 (setup -260.3 against -378.0 ps before repair),
+and the rebuilt routed database ends at +5.5 ps of setup and +3.2 ps of hold in the flow's own
+extraction. The ECO swaps the 18 launching flip-flops of the hold paths below +9 ps from LVT to
+RVT (`flow/scripts/eco1_swap.tcl`), with no new cell and no new wire. The first method, delay
+cells with an incremental route (`ECO_METHOD=insert`), was stopped in the detailed router, whose
+first three iterations sweep the whole die at the memory of a full route (about 38 GB, two hours
+or more at eight threads).
+
+In run 018's sign-off, ECO 1 holds +9.1 ps of hold at FF in func mode (the rebuild: +3.2 ps), but
+shift mode reads +2.5 ps at FF on a path that the swaps did not take: `scan_en` to the SE pin of
+`u_recirc_ctrl.free_map[29]`. The goal of +6 ps is therefore not met, `signoff/pending` lists
+it, and **ECO 1 is not signed off; release 1.0 stays the hand-off**. Every other check of
+`lamoni_encap_eco1` that had ended when this was written passed, `frozen` among them (no port,
+pin, outline, clock tree cell, logic function or placement changed). The project's own checks
+pass on the ECO's views: scan shift through all 24 chains, four-state reset, the clock report,
+the shift-mode report and the cell check, and `make handoff` from the ECO's database
+(`HANDOFF PASS` at SS, TT and FF). The next step is a swap pass in shift mode for the `scan_en`
+tree, as the third attempt.
 
 Closed:
 
@@ -56,16 +72,22 @@ Closed:
 
 Open and weak points:
 
-* Hold at FF is met by 0.4 ps inside the block (`u_pass_ctrl.control_write_data[94]` to
-  `template_pass[111]`). Flat timing at the top can read a block's internal hold a few ps worse
-  than the block alone; [doc/integration.rst](doc/integration.rst) says so.
+* Hold at FF is met by 0.4 ps inside the block in release 1.0 (`u_pass_ctrl.control_write_data[94]`
+  to `template_pass[111]`), and by 2.5 ps in shift mode after ECO 1. Flat timing at the top can
+  read a block's internal hold 4 to 6 ps worse than the block alone;
+  [doc/integration.rst](doc/integration.rst) says so.
+* The flow does not repeat byte for byte on this machine: a repeat of floorplan to tree at the
+  same thread count turned three clock buffers, and the rebuild of run 018 parted from run 017 at
+  global route. A rebuild of release 1.0's commit is therefore not release 1.0's database.
+* Run 018 is not one `make signoff` from a fresh clone: its stages ran as `make final`, then
+  `make eco`, the own checks and the two `signoff run` commands, as `make signoff` would run them.
 * `scan_en` is held by case analysis at the ring node's 353 SE pins and the `scan_out[23]` gate
   in shift mode (net `scan_en_ring`). Its paths there would be crossings, which the limits bound
   by 1 ns, while every shift input has at least 4.5 ns of input delay.
-* The repair stage with new cells on the routed wires (`flow/scripts/eco.tcl`) is not used: its
-  detailed route needed over 25 GB at four threads in run 013, and 43.6 GB at six threads when
-  it was tried again on run 015 (stopped by the kernel's out-of-memory killer in iteration 0).
-  Only threshold swaps (`vt_eco`), which route nothing, follow detailed routing.
+* An ECO with new cells (`ECO_METHOD=insert`) needs a detailed route that sweeps the whole die
+  three times at about 38 GB (run 018), which does not fit a session beside sign-off. The stage
+  therefore swaps thresholds only. Runs 013 and 015 failed for another reason: they extracted the
+  wires in the routing session, which drops the router's patches.
 * The clock tree holds 130.7 ps of skew and 455.2 ps of mean insertion at SS (placement
   wires), against the plan's 40 and 300 ps; the specification derives the budget that the tree
   meets.
@@ -99,6 +121,7 @@ row names another; [runs/runs.rst](runs/runs.rst) lists every run.
 | Port register skew | within 50 ps of the mean | 28.4 ps at SS | run 017, sign-off |
 | Slew | at most 0.32 ns | 0.3015 ns at SS, no pin over | run 017, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, nothing pending (inside `make signoff`: every check passed, verdict FAIL only from the previous run's stale pending rows, removed in commit 1ecdd56) | run 017, `signoff run --release` at commit 1ecdd56 |
+| ECO 1 hold margin (run 018) | at least +6 ps at every endpoint, both modes, setup kept | func: hold +9.1 ps at FF (rebuild before it: +3.2); shift: +2.5 ps at FF, **not met**; setup +5.5 ps at SS, as before the ECO | run 018, sign-off of `lamoni_encap_eco1` |
 
 ## Tools
 
