@@ -180,4 +180,12 @@ the functional constraints, so the ECO did not see it, and the goal of +6 ps is 
 ``scan_en`` tree's cells. They drive only SE pins and the clock gates' test enables, with about
 3.5 ns of setup room in shift, and func mode holds ``scan_en`` at 0, so it times none of them.
 
-``frozen`` passed (7 of 7 items: ports, pins, pin order, outline, clock tree, logic, placement).
+The rebuild's run ended ``SIGNOFF PASS lamoni_encap: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` (setup +5.5 ps, hold +2.5 ps, power 135.08 mW, cell area
+10,571 um2; ``--record`` wrote its figures to ``runs/signoff.csv``).
+
+In ``lamoni_encap_eco1``, ``frozen`` passed (7 of 7 items: ports, pins, pin order, outline, clock
+tree, logic, placement), and so did every other check that had ended when this record was
+written: lock, size, structure, design, bench, coverage, mutants, equiv, rtl, gatesim, crossings,
+placement, macros, grid, power, ir, lvs, drc, electrical, parasitics, slack, corners, clocks,
+exceptions, constrained and sdc.

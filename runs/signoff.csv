@@ -1,16 +1,16 @@
 name,figure,value
 lamoni_encap,bench_passes_per_cycle,1
 lamoni_encap,bench_single_layer_latency_cycles,8
-lamoni_encap,cell_area_um2,10568.8
+lamoni_encap,cell_area_um2,10571
 lamoni_encap,core_area_um2,83271.5
 lamoni_encap,die_area_um2,85853.2
 lamoni_encap,excepted_endpoints,2128
 lamoni_encap,exceptions,10
-lamoni_encap,hold_slack_ns,0.000402
+lamoni_encap,hold_slack_ns,0.002537
 lamoni_encap,max_delays_ns,1
 lamoni_encap,period_ns,1
-lamoni_encap,power_mw,135.085
-lamoni_encap,setup_slack_ns,0.007116
+lamoni_encap,power_mw,135.078
+lamoni_encap,setup_slack_ns,0.005462
 lamoni_encap,synth_cells,54879
 lamoni_encap,timed_endpoints,57535
-lamoni_encap,wire_length_um,1.42397e+06
+lamoni_encap,wire_length_um,1.42489e+06

@@ -39,7 +39,7 @@ cells with an incremental route (`ECO_METHOD=insert`), was stopped in the detail
 first three iterations sweep the whole die at the memory of a full route (about 38 GB, two hours
 or more at eight threads).
 
-In run 018's sign-off, ECO 1 holds +9.1 ps of hold at FF in func mode (the rebuild: +3.2 ps), but
+The rebuild itself gave **SIGNOFF PASS** in run 018 (`lamoni_encap`, 28 checks passed; setup +5.5 ps at SS, hold +2.5 ps at FF). In the same run's sign-off, ECO 1 holds +9.1 ps of hold at FF in func mode (the rebuild: +3.2 ps), but
 shift mode reads +2.5 ps at FF on a path that the swaps did not take: `scan_en` to the SE pin of
 `u_recirc_ctrl.free_map[29]`. The goal of +6 ps is therefore not met, `signoff/pending` lists
 it, and **ECO 1 is not signed off; release 1.0 stays the hand-off**. Every other check of
