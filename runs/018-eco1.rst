@@ -184,8 +184,13 @@ The rebuild's run ended ``SIGNOFF PASS lamoni_encap: 28 passed; not applicable: 
 rebuilt, levels, faults, record`` (setup +5.5 ps, hold +2.5 ps, power 135.08 mW, cell area
 10,571 um2; ``--record`` wrote its figures to ``runs/signoff.csv``).
 
-In ``lamoni_encap_eco1``, ``frozen`` passed (7 of 7 items: ports, pins, pin order, outline, clock
-tree, logic, placement), and so did every other check that had ended when this record was
-written: lock, size, structure, design, bench, coverage, mutants, equiv, rtl, gatesim, crossings,
-placement, macros, grid, power, ir, lvs, drc, electrical, parasitics, slack, corners, clocks,
-exceptions, constrained and sdc.
+The ECO's run ended::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail hold_slack_ns: 0.002537 (at least 0.006)
+    SIGNOFF FAIL lamoni_encap_eco1 (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+It ran before ``signoff/pending`` held the goal's row, which would have made the verdict OPEN.
+Every other check passed, ``frozen`` among them (7 of 7 items: ports, pins, pin order, outline,
+clock tree, logic, placement), with setup +5.5 ps, power 135.08 mW and cell area 10,571 um2 as
+in the rebuild (``--record`` wrote its figures to ``runs/signoff.csv``).

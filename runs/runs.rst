@@ -192,11 +192,11 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - :doc:`017-release`
    * - 018
      - 7e092e4, flow 9ff462b, ECO c0405e3
-     - Fresh clone, ``make final`` (rebuild of release 1.0's flow, parts from run 017 at global route), ``make eco``: delay cells with an incremental route stopped in the router (whole-die sweeps, 38 GB); 18 flop threshold swaps; ECO not signed off (shift hold +2.5 ps at FF against the +6 ps goal)
+     - Fresh clone, ``make final`` (rebuild of release 1.0's flow, parts from run 017 at global route), ``make eco``: delay cells with an incremental route stopped in the router (whole-die sweeps, 38 GB); 18 flop threshold swaps; rebuild SIGNOFF PASS; ECO SIGNOFF FAIL on its goal only (shift hold +2.5 ps at FF against +6 ps)
      - +5.5 (sign-off, both)
      - 0 (sign-off)
      - +3.2 before, +9.1 after (sign-off, func FF); +2.5 shift FF
      - 0
      - 0
-     - see record
+     - 10,571
      - :doc:`018-eco1`

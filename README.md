@@ -42,9 +42,9 @@ or more at eight threads).
 The rebuild itself gave **SIGNOFF PASS** in run 018 (`lamoni_encap`, 28 checks passed; setup +5.5 ps at SS, hold +2.5 ps at FF). In the same run's sign-off, ECO 1 holds +9.1 ps of hold at FF in func mode (the rebuild: +3.2 ps), but
 shift mode reads +2.5 ps at FF on a path that the swaps did not take: `scan_en` to the SE pin of
 `u_recirc_ctrl.free_map[29]`. The goal of +6 ps is therefore not met, `signoff/pending` lists
-it, and **ECO 1 is not signed off; release 1.0 stays the hand-off**. Every other check of
-`lamoni_encap_eco1` that had ended when this was written passed, `frozen` among them (no port,
-pin, outline, clock tree cell, logic function or placement changed). The project's own checks
+it, and **ECO 1 is not signed off; release 1.0 stays the hand-off**. Its sign-off ended `SIGNOFF FAIL lamoni_encap_eco1: 28 passed; failed: goals`, and `goals` failed
+only on `hold_slack_ns` (0.002537 ns); `frozen` passed among the rest (no port, pin, outline,
+clock tree cell, logic function or placement changed). The project's own checks
 pass on the ECO's views: scan shift through all 24 chains, four-state reset, the clock report,
 the shift-mode report and the cell check, and `make handoff` from the ECO's database
 (`HANDOFF PASS` at SS, TT and FF). The next step is a swap pass in shift mode for the `scan_en`
