@@ -10,6 +10,12 @@ ECO_SDC ?= $(PNR_SDC)
 ECO_THREADS ?= 8
 ECO_HOLD_TARGET ?= 9
 ECO_SETUP_FLOOR ?= 10
+# Shift pass: scan_en's hold to the SE pins, with the shift-mode constraints. Its target is the
+# 6 ps goal, plus 4.1 ps because the flow's SDC and sign-off's put the port budget on different
+# flops (at_mean_arrival on each one's own parasitics; 6.6 against 2.5 ps on scan_en in run 018),
+# plus about 2 ps.
+ECO_SHIFT_SDC ?= flow/constraints/lamoni_encap_shift.sdc
+ECO_SHIFT_HOLD_TARGET ?= 12
 # swap: threshold swaps on the hold paths, no new cell or wire (eco1_swap.tcl)
 # insert: delay cells and an incremental route (eco1_hold.tcl), which needs a detailed route
 # over the whole die; see runs/018-eco1.rst
@@ -17,14 +23,15 @@ ECO_METHOD ?= swap
 ECO_SCRIPT = $(if $(filter insert,$(ECO_METHOD)),eco1_hold,eco1_swap)
 ECO_NETLISTS = $(SYNTH_DIR)/lamoni_encap.v $(PNR_DIR)/8_place.v $(ECO_DIR)/final.v
 
-export ECO_DIR ECO_START_ODB ECO_START_SPEF ECO_SDC ECO_HOLD_TARGET ECO_SETUP_FLOOR
+export ECO_DIR ECO_START_ODB ECO_START_SPEF ECO_SDC ECO_HOLD_TARGET ECO_SETUP_FLOOR \
+	ECO_SHIFT_SDC ECO_SHIFT_HOLD_TARGET
 
-# Stage rule as in the main flow: name, output, inputs. The stamp holds the settings too.
+# Stage rule as in the main flow: name, output, inputs, settings. The stamp holds the settings too.
 define eco_stage
 $(ECO_DIR)/stamps/$(1).hash: $(3) flow/scripts/$(1).tcl $(PNR_COMMON) pnr-always
 	@mkdir -p $$(@D) $(ECO_DIR)/logs
 	@{ sha256sum $$(sort $(3) flow/scripts/$(1).tcl $(PNR_COMMON)); echo "threads $(ECO_THREADS)"; \
-	   echo "hold target $(ECO_HOLD_TARGET) setup floor $(ECO_SETUP_FLOOR)"; } > $$@.new
+	   echo "$(4)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: $(1) inputs changed"; fi
 
 $(ECO_DIR)/$(2).odb: $(ECO_DIR)/stamps/$(1).hash
@@ -37,8 +44,10 @@ endef
 # The final stage writes its SPEF beside its database
 $(PNR_DIR)/final.spef: $(PNR_DIR)/12_final.odb ;
 
-$(eval $(call eco_stage,$(ECO_SCRIPT),1_eco,$(ECO_START_ODB) $(ECO_START_SPEF) $(PNR_TIMING)))
-$(eval $(call eco_stage,eco1_final,final,$(ECO_DIR)/1_eco.odb $(PNR_TIMING)))
+ECO_TARGETS = hold target $(ECO_HOLD_TARGET) setup floor $(ECO_SETUP_FLOOR)
+$(eval $(call eco_stage,$(ECO_SCRIPT),1_eco,$(ECO_START_ODB) $(ECO_START_SPEF) $(PNR_TIMING),$(ECO_TARGETS)))
+$(eval $(call eco_stage,eco1_shift,2_eco,$(ECO_DIR)/1_eco.odb $(ECO_START_SPEF) $(ECO_SHIFT_SDC) $(PNR_TIMING),$(ECO_TARGETS) shift target $(ECO_SHIFT_HOLD_TARGET)))
+$(eval $(call eco_stage,eco1_final,final,$(ECO_DIR)/2_eco.odb $(PNR_TIMING),$(ECO_TARGETS)))
 
 $(ECO_DIR)/klayout.lyt: $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_LEFS)
 	@mkdir -p $(@D)

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] common.tcl]
 set eco_dir [env_value ECO_DIR]
 set reports [file join $eco_dir reports]
 file mkdir $reports
-puts "Reading $eco_dir/1_eco.odb"
-read_db $eco_dir/1_eco.odb
+puts "Reading $eco_dir/2_eco.odb"
+read_db $eco_dir/2_eco.odb
 set block [ord::get_db_block]
 
 # Write the database and the DEF
