@@ -81,3 +81,9 @@ picture-routed: $(PNR_DIR)/final.odb
 	PICTURE_ODB=$(PNR_DIR)/final.odb PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=0.3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 	convert doc/images/routed.png -resize 55% -colors 128 doc/images/routed.png
+
+# The same picture of the ECO's database, the hand-off's layout
+picture-eco: $(ECO_DIR)/final.odb
+	PICTURE_ODB=$(ECO_DIR)/final.odb PICTURE_PNG=doc/images/routed_eco1.png PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
+	convert doc/images/routed_eco1.png -resize 55% -colors 128 doc/images/routed_eco1.png

@@ -21,7 +21,7 @@ lamoni_encap_eco1,core_area_um2,83271.5
 lamoni_encap_eco1,die_area_um2,85853.2
 lamoni_encap_eco1,excepted_endpoints,2128
 lamoni_encap_eco1,exceptions,10
-lamoni_encap_eco1,hold_slack_ns,0.002537
+lamoni_encap_eco1,hold_slack_ns,0.009054
 lamoni_encap_eco1,max_delays_ns,1
 lamoni_encap_eco1,period_ns,1
 lamoni_encap_eco1,power_mw,135.078
