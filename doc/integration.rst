@@ -160,7 +160,8 @@ TT      15.9 to 37.5  15.0 to 24.3  20.3 to 30.5     86.5
 FF      13.0 to 30.0  12.5 to 20.7  16.0 to 24.6     74.6
 ======  ============  ============  ===============  =================
 
-The views of ECO 1 (run 018, ``build/eco1/``) also passed at every corner, block minus view at SS:
+The views of ECO 1 (runs 018 and 019, ``build/eco1/``) also passed at every corner, with the same
+figures in both runs, block minus view at SS:
 setup 20.7 to 50.8 ps, hold 18.1 to 31.7 ps, clock-to-output 27.7 to 40.8 ps, output spread
 110.0 ps (FF: 12.4 to 29.2, 11.9 to 20.9 and 15.8 to 24.5 ps).
 
@@ -193,36 +194,38 @@ own clocks, active high, and must be held for at least two cycles of their clock
 applied alone. The outcome at the ports is given in :doc:`interface` (Resets).
 
 The block's own clock tree starts at its ``clk`` pin, and the ring node's at ``ring_clk``. On
-the routed and extracted block of run 017 the registers take the clock as below, in
+the routed and extracted block of release 1.1 (run 019) the registers take the clock as below, in
 picoseconds after the pin: the shortest and longest insertion are the timing views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising and falling edge), and the mean and
 the spread at the port registers are sign-off's ``clocks`` check (latest register against the
-mean of all).
+mean of all). Release 1.0 (run 017) read clk 307.5 - 540.1 ps at SS, mean 407.7 ps.
 
 =========  ======  =============  ======  =================================
 Clock      Corner  Insertion      Mean    Port registers, worst from mean
 =========  ======  =============  ======  =================================
-clk        SS      307.5 - 540.1  407.7   28.4 (1,394 registers)
-clk        FF      194.2 - 345.0  248.0   21.0
-ring_clk   SS      216.6 - 259.2  241.6   12.9 (353 registers)
-ring_clk   FF      138.6 - 172.0  153.9   10.1
+clk        SS      309.0 - 546.8  408.7   30.9 (1,394 registers)
+clk        FF      196.2 - 350.8  248.8   21.6
+ring_clk   SS      215.7 - 257.1  240.9   11.7 (353 registers)
+ring_clk   FF      137.3 - 169.8  152.5   9.9
 =========  ======  =============  ======  =================================
 
 The port budgets count from the mean: inputs may arrive 400 ps after it, and outputs are valid
 within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. The
-block meets all of them in run 017: these are the constraints' input and output delays, and
-sign-off's ``slack`` check passes in both modes at SS, TT and FF (worst output setup +99.8 ps
-at SS, worst output hold +53.6 ps at FF).
+block meets all of them in run 019: these are the constraints' input and output delays, and
+sign-off's ``slack`` check passes in both modes at SS, TT and FF (worst output setup +95.9 ps
+at SS, worst output hold +49.2 ps at FF).
 
-Hold inside the block is met by 0.4 ps at FF in release 1.0 (``u_pass_ctrl.control_write_data[94]``
-to ``template_pass[111]``, sign-off of run 017). ECO 1 (run 018) raises it on a rebuild of release
-1.0's commit: functional hold at FF goes from +3.2 to +9.1 ps in sign-off, and setup stays at
-+5.5 ps at SS. Shift mode keeps +2.5 ps at FF, from ``scan_en`` to the SE pin of
-``u_recirc_ctrl.free_map[29]``, so the ECO does not reach its +6 ps and is not signed off. Flat
-timing of a top that reads the block's netlist and parasitics can show internal hold 4 to 6 ps
-worse than the block alone; time the top with the timing views, or expect such paths in a flat
-run. The views of ``build/handoff/`` are built from the ECO's database (``build/eco1/``); those of
-release 1.0, the signed-off hand-off, are built with ``HANDOFF_SOURCE=build/pnr``.
+Hold inside the block is met by +9.1 ps at FF in release 1.1, in func and shift mode (sign-off of
+run 019; worst ``u_ring_node.req_data[194]`` to the SI pin of ``req_data[226]``, ``ring_clk``),
+with setup +5.5 ps at SS. Release 1.1 is ECO 1 on a rebuild of release 1.0's flow: threshold swaps
+on the launching flip-flops of the functional hold paths below +9 ps, and on the delay cell at the
+root of the ``scan_en`` tree for the SE pins below +12 ps in shift mode, with no new cell and no
+new wire. Release 1.0 met hold at FF by only +0.4 ps (``u_pass_ctrl.control_write_data[94]`` to
+``template_pass[111]``, sign-off of run 017). Flat timing of a top that reads the block's netlist
+and parasitics can show internal hold 4 to 6 ps worse than the block alone, which release 1.1
+leaves room for; time the top with the timing views, or expect such paths in a flat run. The views
+of ``build/handoff/`` are built from the ECO's database (``build/eco1/``); those of release 1.0 are
+built with ``HANDOFF_SOURCE=build/pnr`` in a build of its commit.
 
 Power
 -----

@@ -200,3 +200,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,571
      - :doc:`018-eco1`
+   * - 019
+     - 7e092e4, flow 9ff462b (run 018's build), ECO 3c5103f
+     - ECO 1's shift pass (one ``scan_en`` delay cell LVT to RVT), then ``make signoff`` in one command (flow and first pass up to date, 2 h 18 min): SIGNOFF PASS for ``lamoni_encap`` and ``lamoni_encap_eco1``
+     - +5.5 (sign-off, both)
+     - 0 (sign-off)
+     - +9.1 (sign-off, FF, func and shift)
+     - 0
+     - 0
+     - 10,571
+     - :doc:`019-eco1-shift`

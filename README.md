@@ -7,7 +7,7 @@ waits between passes in a recirculation buffer, and leaves for the deparser as 1
 128 descriptor bits. The block is one flat level on ASAP7 at 1.0 GHz, built from a yield-approved
 cell list, with 22 SRAM macros. The switch holds four copies, one per packet pipeline.
 
-![Routed layout of run 017](doc/images/routed.png)
+![Routed layout of release 1.1: the rebuild of run 018 with ECO 1 of run 019](doc/images/routed_eco1.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), and the testbench plan in
@@ -22,33 +22,30 @@ The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason 
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
 run 006.
 
-Release 1.0 is commit 1ecdd56, signed off on run 017: one `make signoff
-PNR_THREADS=12 PNR_THREADS_route=14 JOBS=12` from a fresh clone of commit c2f551d (3 h 28 min),
-then `signoff run signoff/lamoni_encap.toml --release` at commit 1ecdd56, which gave
-**SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable;
-nothing pending). The record is [runs/017-release.rst](runs/017-release.rst).
+Release 1.1 is to be ECO 1 on a rebuild of release 1.0's flow, signed off on run 019. `make signoff
+PNR_THREADS=12 PNR_THREADS_route=14 ECO_THREADS=8 JOBS=12` in the build of run 018 (flow and ECO up
+to date, 2 h 18 min) gave **SIGNOFF PASS** for both `lamoni_encap` (the rebuild, 28 checks) and
+`lamoni_encap_eco1` (29 checks, `frozen` among them), with nothing pending. The last step, `signoff
+run signoff/lamoni_encap_eco1.toml --release` on commit 22c2470, is not recorded here yet; until it
+is, release 1.0 stays the hand-off. The records are [runs/018-eco1.rst](runs/018-eco1.rst) and
+[runs/019-eco1-shift.rst](runs/019-eco1-shift.rst).
 
-ECO 1 (run 018, [runs/018-eco1.rst](runs/018-eco1.rst)) raises hold inside the block for flat
-timing at the top. It ran on a rebuild of release 1.0's commit (a fresh clone of 9ff462b, `make
-final` at the same thread counts), because run 017's build was gone. That rebuild is not run
-017's database: global route parted from run 017 (setup -260.3 against -378.0 ps before repair),
-and the rebuilt routed database ends at +5.5 ps of setup and +3.2 ps of hold in the flow's own
-extraction. The ECO swaps the 18 launching flip-flops of the hold paths below +9 ps from LVT to
-RVT (`flow/scripts/eco1_swap.tcl`), with no new cell and no new wire. The first method, delay
-cells with an incremental route (`ECO_METHOD=insert`), was stopped in the detailed router, whose
-first three iterations sweep the whole die at the memory of a full route (about 38 GB, two hours
-or more at eight threads).
+ECO 1 raises hold inside the block for flat timing at the top, with no new cell and no new
+wire: two passes of threshold swaps on the routed database (`make eco`). The first
+(`flow/scripts/eco1_swap.tcl`) reads the functional constraints and moves the 18 launching
+flip-flops of the hold paths below +9 ps from LVT to RVT. The second
+(`flow/scripts/eco1_shift.tcl`) reads the shift-mode constraints and moves one delay cell at the
+root of the `scan_en` tree, `hold17162`, from LVT to RVT; func mode holds `scan_en` at 0, so that
+swap changes no functional path. In sign-off, hold at FF goes from +3.2 to +9.1 ps in func mode
+and from +2.5 to +9.1 ps in shift mode (`scan_en` to the SE pin of `u_recirc_ctrl.free_map[29]`:
++10.3 ps), and setup stays at +5.5 ps at SS. The ECO ran on a rebuild of release 1.0's commit,
+because run 017's build was gone, and that rebuild is not run 017's database: global route parted
+from run 017 (setup -260.3 against -378.0 ps before repair).
 
-The rebuild itself gave **SIGNOFF PASS** in run 018 (`lamoni_encap`, 28 checks passed; setup +5.5 ps at SS, hold +2.5 ps at FF). In the same run's sign-off, ECO 1 holds +9.1 ps of hold at FF in func mode (the rebuild: +3.2 ps), but
-shift mode reads +2.5 ps at FF on a path that the swaps did not take: `scan_en` to the SE pin of
-`u_recirc_ctrl.free_map[29]`. The goal of +6 ps is therefore not met, `signoff/pending` lists
-it, and **ECO 1 is not signed off; release 1.0 stays the hand-off**. Its sign-off ended `SIGNOFF FAIL lamoni_encap_eco1: 28 passed; failed: goals`, and `goals` failed
-only on `hold_slack_ns` (0.002537 ns); `frozen` passed among the rest (no port, pin, outline,
-clock tree cell, logic function or placement changed). The project's own checks
-pass on the ECO's views: scan shift through all 24 chains, four-state reset, the clock report,
-the shift-mode report and the cell check, and `make handoff` from the ECO's database
-(`HANDOFF PASS` at SS, TT and FF). The next step is a swap pass in shift mode for the `scan_en`
-tree, as the third attempt.
+Release 1.0 is commit 1ecdd56, signed off on run 017 ([runs/017-release.rst](runs/017-release.rst);
+`signoff run signoff/lamoni_encap.toml --release`: **SIGNOFF PASS**, 29 checks), with hold at
+FF met by +0.4 ps. It stays available as `make handoff HANDOFF_SOURCE=build/pnr` on a build of
+its commit.
 
 Closed:
 
@@ -67,27 +64,39 @@ Closed:
 * Run 017's own checks: scan shift (24 chains), four-state reset of the final netlist, the clock
   report, the shift-mode timing report and the cell check of every netlist pass. `scan_en` is
   timed in shift mode in the `clk` domain.
-* Hand-off views (`make handoff`) built inside run 017 and read back at SS, TT and FF
-  (`HANDOFF PASS` at each); the pin order is in [doc/pin_order.rst](doc/pin_order.rst).
+* ECO 1 (runs 018 and 019): hold of at least +6 ps at every endpoint at FF in both modes in
+  sign-off (+9.1 ps), setup unchanged (+5.5 ps at SS), `frozen` passes against the rebuild's
+  database; the own checks pass on the ECO's views (scan shift through 24 chains, four-state
+  reset, clock report, shift-mode report, cell check), and so do its hand-off views (`HANDOFF
+  PASS` at SS, TT and FF).
+* Hand-off views (`make handoff`) built inside runs 017 (release 1.0) and 019 (release 1.1, from
+  the ECO's database) and read back at SS, TT and FF (`HANDOFF PASS` at each); the pin order is in [doc/pin_order.rst](doc/pin_order.rst).
 
 Open and weak points:
 
-* Hold at FF is met by 0.4 ps inside the block in release 1.0 (`u_pass_ctrl.control_write_data[94]`
-  to `template_pass[111]`), and by 2.5 ps in shift mode after ECO 1. Flat timing at the top can
-  read a block's internal hold 4 to 6 ps worse than the block alone;
-  [doc/integration.rst](doc/integration.rst) says so.
+* Hold at FF is met by +9.1 ps inside the block in release 1.1, against the 4 to 6 ps by which
+  flat timing at the top can read a block's internal hold worse than the block alone; release
+  1.0 has only +0.4 ps. [doc/integration.rst](doc/integration.rst) says so.
+* The shift pass's target (12 ps) allows 4.1 ps for the flow's and sign-off's different port
+  budget registers (`at_mean_arrival` on each one's own parasitics), measured on one path in
+  run 018; another database could need more.
 * The flow does not repeat byte for byte on this machine: a repeat of floorplan to tree at the
   same thread count turned three clock buffers, and the rebuild of run 018 parted from run 017 at
   global route. A rebuild of release 1.0's commit is therefore not release 1.0's database.
-* Run 018 is not one `make signoff` from a fresh clone: its stages ran as `make final`, then
-  `make eco`, the own checks and the two `signoff run` commands, as `make signoff` would run them.
+* Release 1.1 was not rebuilt from a fresh clone: run 019's `make signoff` found the flow and
+  the ECO's first pass up to date in run 018's build (a fresh clone's `make final` took 3 to 5
+  hours in runs 017 and 018), and a rebuild would differ in detail, as run 018's did from run 017.
 * `scan_en` is held by case analysis at the ring node's 353 SE pins and the `scan_out[23]` gate
   in shift mode (net `scan_en_ring`). Its paths there would be crossings, which the limits bound
   by 1 ns, while every shift input has at least 4.5 ns of input delay.
 * An ECO with new cells (`ECO_METHOD=insert`) needs a detailed route that sweeps the whole die
   three times at about 38 GB (run 018), which does not fit a session beside sign-off. The stage
-  therefore swaps thresholds only. Runs 013 and 015 failed for another reason: they extracted the
-  wires in the routing session, which drops the router's patches.
+  therefore swaps thresholds only, and a path whose cells are all RVT already cannot gain. Runs
+  013 and 015 failed for another reason: they extracted the wires in the routing session, which
+  drops the router's patches.
+* The shift pass's swap slows the `scan_en` tree's first cell, and the largest transition of the
+  design at SS is now at an SE pin behind it: 0.3104 ns against the limit of 0.32 ns (the
+  rebuild: 0.3091 ns). The pass refuses a swap that breaks a limit, but keeps no margin to it.
 * The clock tree holds 130.7 ps of skew and 455.2 ps of mean insertion at SS (placement
   wires), against the plan's 40 and 300 ps; the specification derives the budget that the tree
   meets.
@@ -97,31 +106,33 @@ Open and weak points:
 
 ## Targets and results
 
-Figures from run 017 (RTL of commit 7e092e4, flow of commit c2f551d, signoff 1.6d), unless the
-row names another; [runs/runs.rst](runs/runs.rst) lists every run.
+Figures of release 1.1 from run 019 (RTL of commit 7e092e4, flow of commit 9ff462b as rebuilt in
+run 018, ECO of commit 3c5103f, sign-off of `lamoni_encap_eco1` with signoff 1.6d), unless the
+row names another; [runs/runs.rst](runs/runs.rst) lists every run. Release 1.0's figures are in
+[runs/017-release.rst](runs/017-release.rst).
 
 | Target | Required | Measured | From |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | met: setup +7.1 ps at SS, hold +0.4 ps at FF, both modes | run 017, sign-off |
-| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 017, sign-off |
-| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 017, sign-off |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz | met: setup +5.5 ps at SS, hold +9.1 ps at FF, both modes | run 019, sign-off |
+| Throughput | 1 pass per cycle | 1.0 (`bench_passes_per_cycle`) | run 019, sign-off |
+| Single-layer latency | at most 12 cycles | 8 (`bench_single_layer_latency_cycles`) | run 019, sign-off |
 | Admission and port-count update | one cycle | one cycle (ADMIT) | RTL, testbench `port_limits` |
-| Placed instances | about 50,000 | 73,553 placed cells (54,853 synthesized cells with tie, repair, port, hold, clock and scan cells), 7,994 taps and 22 macros; 73,575 leaf instances in the final netlist | run 017, sign-off and `make instance-count` (make-up in the specification) |
-| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.69% final | run 017, cell check |
-| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 017, cell check |
-| Starting utilization | 48% | 48.0% at the floorplan, 51.8% routed | runs 005, 017 |
-| Core shape and outline | about 1.6:1, long side north; die 85,000 to 86,700 um2 | 365.4 x 227.9 um core (1.60:1); die 85,853 um2 | run 017, sign-off `goals` |
-| Signal layers | M1 to M7, M8 and M9 power only | as set; 0 markers in the router and in sign-off's routing check | run 017, sign-off |
-| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 017 |
-| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.91% VDD, 2.11% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 017, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 80.0% | run 017, sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | run 017, sign-off |
-| Power at TT | (reported) | 135.1 mW | run 017, sign-off |
-| Clock pin slew at TT | at most 60 ps | 55.979 ps | run 017, sign-off |
-| Port register skew | within 50 ps of the mean | 28.4 ps at SS | run 017, sign-off |
-| Slew | at most 0.32 ns | 0.3015 ns at SS, no pin over | run 017, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: 29 checks pass, nothing pending (inside `make signoff`: every check passed, verdict FAIL only from the previous run's stale pending rows, removed in commit 1ecdd56) | run 017, `signoff run --release` at commit 1ecdd56 |
-| ECO 1 hold margin (run 018) | at least +6 ps at every endpoint, both modes, setup kept | func: hold +9.1 ps at FF (rebuild before it: +3.2); shift: +2.5 ps at FF, **not met**; setup +5.5 ps at SS, as before the ECO | run 018, sign-off of `lamoni_encap_eco1` |
+| Placed instances | about 50,000 | 73,564 placed cells in sign-off's count (run 017: 73,553; make-up there: 54,853 synthesized cells with tie, repair, port, hold, clock and scan cells, 7,994 taps and 22 macros besides) | run 019, sign-off; run 017, `make instance-count` (make-up in the specification) |
+| SLVT share | at most 32% | 12.37% synthesized, 10.18% placed, 9.73% final | run 019, cell check |
+| Removed cells in any netlist | none | none (synthesized, placed and final netlists) | run 019, cell check |
+| Starting utilization | 48% | 48.0% at the floorplan, 51.8% routed | runs 005, 019 |
+| Core shape and outline | about 1.6:1, long side north; die 85,000 to 86,700 um2 | 365.4 x 227.9 um core (1.60:1); die 85,853 um2 | run 019, sign-off `goals` |
+| Signal layers | M1 to M7, M8 and M9 power only | as set; 0 markers in the router (run 018) and in sign-off's routing check | run 019, sign-off |
+| Scan chains | 24 of at most 500 | 23 of 396 or 397 core flip-flops, one of 353 ring flip-flops; every chain shifts its pattern on the final netlist | run 019 |
+| Static IR drop, SRAMs at 2.5 mW | at most 3% per rail | 0.89% VDD, 1.87% VSS (supplies ideal at the M9 pins; SRAM power an estimate) | run 019, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80.0% | run 019, sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | run 019, sign-off |
+| Power at TT | (reported) | 135.1 mW | run 019, sign-off |
+| Clock pin slew at TT | at most 60 ps | 56.911 ps | run 019, sign-off |
+| Port register skew | within 50 ps of the mean | 30.9 ps at SS | run 019, sign-off |
+| Slew | at most 0.32 ns | 0.3104 ns at SS (SE of `u_recirc_ctrl.free_map[29]`, behind the shift pass's swap; the rebuild: 0.3091 ns elsewhere), no pin over | run 019, sign-off |
+| ECO 1 hold margin | at least +6 ps at every endpoint at FF, both modes, setup kept | met: hold +9.1 ps at FF in func and shift mode (the rebuild before it: +3.2 and +2.5); setup +5.5 ps at SS, as before the ECO | run 019, sign-off of `lamoni_encap_eco1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS inside `make signoff` for `lamoni_encap_eco1` (29 checks) and `lamoni_encap` (28 checks), nothing pending; the release bars not yet recorded | run 019 |
 
 ## Tools
 
@@ -148,12 +159,14 @@ Build `build/` as a link to a folder outside the checkout, then run from the rep
 | `make synth` | Approved cell view and synthesis |
 | `make place` | Floorplan, pins, macros, taps, power grid, scan flops, placement and repair |
 | `make final` | From placement on: scan stitching, clock tree, global route with repair, detailed route, threshold-voltage swaps on the routed database (`vt_eco`), final views and GDS |
-| `make eco` | ECO 1 on the routed database of `build/pnr/`: threshold swaps on the hold paths below +9 ps (`ECO_METHOD=insert` puts in delay cells and routes them instead), then its final views and GDS in `build/eco1/` |
+| `make eco` | ECO 1 on the routed database of `build/pnr/`: threshold swaps on the functional hold paths below +9 ps (`ECO_METHOD=insert` puts in delay cells and routes them instead), then swaps in the `scan_en` tree for the SE pins below +12 ps in shift mode, then its final views and GDS in `build/eco1/` |
 | `make signoff` | Every stage from a clean checkout and ECO 1, then the hand-off views of the ECO (`make handoff`), the project's own checks on both final views (scan shift, four-state reset simulation, clock report, shift-mode timing report, cell check of every netlist) and the two `signoff` runs, `lamoni_encap` and `lamoni_encap_eco1`, side by side (hours). Every step runs, and the target fails if any failed |
+| `make picture-eco` | The layout picture of the ECO's database, `doc/images/routed_eco1.png` (`make picture-routed`: `build/pnr/`'s, `doc/images/routed.png`) |
 | `make instance-count` | Instances of the final database by origin (synthesized, tie copies, hold, repair, port, clock, scan, taps, macros), the make-up that the specification gives |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs, pin order, cell-list script and runs table in `build/handoff/`, from the ECO's database, each read back and checked (`HANDOFF_SOURCE=build/pnr` takes release 1.0's); `make handoff-cases` shows the check failing on damaged views |
 
 Run one `make` at a time in a build folder: two at once race on the stage stamps. A full
-`make signoff` took 3 h 28 min in run 017 on a machine with 15 cores and 48 GB; the time varies
+`make signoff` took 3 h 28 min in run 017 on a machine with 15 cores and 48 GB (run 019, with
+the flow and the ECO's first pass up to date: 2 h 18 min); the time varies
 with the machine and its load (run 018's detailed route alone took 2 h 23 min on the same kind
 of machine).
