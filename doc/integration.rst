@@ -215,17 +215,18 @@ block meets all of them in run 019: these are the constraints' input and output 
 sign-off's ``slack`` check passes in both modes at SS, TT and FF (worst output setup +95.9 ps
 at SS, worst output hold +49.2 ps at FF).
 
-Hold inside the block is met by +9.1 ps at FF in release 1.1, in func and shift mode (sign-off of
-run 019; worst ``u_ring_node.req_data[194]`` to the SI pin of ``req_data[226]``, ``ring_clk``),
-with setup +5.5 ps at SS. Release 1.1 is ECO 1 on a rebuild of release 1.0's flow: threshold swaps
-on the launching flip-flops of the functional hold paths below +9 ps, and on the delay cell at the
-root of the ``scan_en`` tree for the SE pins below +12 ps in shift mode, with no new cell and no
-new wire. Release 1.0 met hold at FF by only +0.4 ps (``u_pass_ctrl.control_write_data[94]`` to
-``template_pass[111]``, sign-off of run 017). Flat timing of a top that reads the block's netlist
-and parasitics can show internal hold 4 to 6 ps worse than the block alone, which release 1.1
-leaves room for; time the top with the timing views, or expect such paths in a flat run. The views
-of ``build/handoff/`` are built from the ECO's database (``build/eco1/``); those of release 1.0 are
-built with ``HANDOFF_SOURCE=build/pnr`` in a build of its commit.
+Hold inside the block is met by +9.1 ps at FF in release 1.1 (commit 22c2470), in func and shift
+mode (sign-off of run 019; worst ``u_ring_node.req_data[194]`` to the SI pin of ``req_data[226]``,
+``ring_clk``), with setup +5.5 ps at SS. Release 1.1 is ECO 1 on a rebuild of release 1.0's flow:
+threshold swaps on the launching flip-flops of the functional hold paths below +9 ps, and on the
+delay cell at the root of the ``scan_en`` tree for the SE pins below +12 ps in shift mode, with no
+new cell and no new wire. Release 1.0 met hold at FF by only +0.4 ps
+(``u_pass_ctrl.control_write_data[94]`` to ``template_pass[111]``, sign-off of run 017). Flat
+timing of a top that reads the block's netlist and parasitics can show internal hold 4 to 6 ps
+worse than the block alone, which release 1.1 leaves room for; time the top with the timing views,
+or expect such paths in a flat run. The views of ``build/handoff/`` are built from the ECO's
+database (``build/eco1/``); those of release 1.0 are built with ``HANDOFF_SOURCE=build/pnr`` in a
+build of its commit.
 
 Power
 -----

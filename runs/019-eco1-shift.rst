@@ -118,8 +118,17 @@ Release 1.1
 -----------
 
 ``signoff run signoff/lamoni_encap_eco1.toml --release -j 14 --out build/signoff/release_1_1``
-started at 08:44 on commit 22c2470 (the sign-off files as in run 019, ``runs/signoff.csv`` with its
-figures); its result is not recorded yet.
+ran from 08:44 to 10:23 on commit 22c2470 (the sign-off files as in run 019, ``runs/signoff.csv``
+with its figures)::
+
+    PASS  frozen       7 of 7 items passed, 542 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=10571 ... power_mw=135.08 period_ns=1 setup_slack_ns=0.005462 hold_slack_ns=0.009054 ...
+    SIGNOFF PASS lamoni_encap_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Commit 22c2470 is release 1.1. Its hand-off views are those that ``make signoff`` built from
+``build/eco1/`` in this run (``HANDOFF PASS`` at SS, TT and FF).
 
 What stays open
 ---------------

@@ -202,7 +202,7 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - :doc:`018-eco1`
    * - 019
      - 7e092e4, flow 9ff462b (run 018's build), ECO 3c5103f
-     - ECO 1's shift pass (one ``scan_en`` delay cell LVT to RVT), then ``make signoff`` in one command (flow and first pass up to date, 2 h 18 min): SIGNOFF PASS for ``lamoni_encap`` and ``lamoni_encap_eco1``
+     - ECO 1's shift pass (one ``scan_en`` delay cell LVT to RVT), then ``make signoff`` in one command (flow and first pass up to date, 2 h 18 min): SIGNOFF PASS for ``lamoni_encap`` and ``lamoni_encap_eco1``; ``signoff run --release`` at commit 22c2470: SIGNOFF PASS (release 1.1)
      - +5.5 (sign-off, both)
      - 0 (sign-off)
      - +9.1 (sign-off, FF, func and shift)

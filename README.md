@@ -22,12 +22,14 @@ The RTL was frozen at commit c1ba496: from then on an RTL change needs a reason 
 review or a failing test. One has been made since, in commit 7e092e4, for the clock report of
 run 006.
 
-Release 1.1 is to be ECO 1 on a rebuild of release 1.0's flow, signed off on run 019. `make signoff
-PNR_THREADS=12 PNR_THREADS_route=14 ECO_THREADS=8 JOBS=12` in the build of run 018 (flow and ECO up
-to date, 2 h 18 min) gave **SIGNOFF PASS** for both `lamoni_encap` (the rebuild, 28 checks) and
-`lamoni_encap_eco1` (29 checks, `frozen` among them), with nothing pending. The last step, `signoff
-run signoff/lamoni_encap_eco1.toml --release` on commit 22c2470, is not recorded here yet; until it
-is, release 1.0 stays the hand-off. The records are [runs/018-eco1.rst](runs/018-eco1.rst) and
+Release 1.1 is commit 22c2470: ECO 1 on a rebuild of release 1.0's flow, signed off on run 019.
+`make signoff PNR_THREADS=12 PNR_THREADS_route=14 ECO_THREADS=8 JOBS=12` in the build of run 018
+(flow and ECO up to date, 2 h 18 min) gave **SIGNOFF PASS** for both `lamoni_encap` (the
+rebuild, 28 checks) and `lamoni_encap_eco1` (29 checks, `frozen` among them), with nothing
+pending. Then `signoff run signoff/lamoni_encap_eco1.toml --release` at commit 22c2470 gave
+**SIGNOFF PASS** with the release bars (30 checks passed, `record` among them; antenna, rebuilt,
+levels and faults not applicable; nothing pending; 1 h 39 min at 14 jobs). Later commits change
+documents only. The records are [runs/018-eco1.rst](runs/018-eco1.rst) and
 [runs/019-eco1-shift.rst](runs/019-eco1-shift.rst).
 
 ECO 1 raises hold inside the block for flat timing at the top, with no new cell and no new
@@ -132,7 +134,7 @@ row names another; [runs/runs.rst](runs/runs.rst) lists every run. Release 1.0's
 | Port register skew | within 50 ps of the mean | 30.9 ps at SS | run 019, sign-off |
 | Slew | at most 0.32 ns | 0.3104 ns at SS (SE of `u_recirc_ctrl.free_map[29]`, behind the shift pass's swap; the rebuild: 0.3091 ns elsewhere), no pin over | run 019, sign-off |
 | ECO 1 hold margin | at least +6 ps at every endpoint at FF, both modes, setup kept | met: hold +9.1 ps at FF in func and shift mode (the rebuild before it: +3.2 and +2.5); setup +5.5 ps at SS, as before the ECO | run 019, sign-off of `lamoni_encap_eco1` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS inside `make signoff` for `lamoni_encap_eco1` (29 checks) and `lamoni_encap` (28 checks), nothing pending; the release bars not yet recorded | run 019 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars for `lamoni_encap_eco1`: 30 checks pass, nothing pending (inside `make signoff`: SIGNOFF PASS for `lamoni_encap_eco1`, 29 checks, and `lamoni_encap`, 28 checks) | run 019, `signoff run --release` at commit 22c2470 |
 
 ## Tools
 
