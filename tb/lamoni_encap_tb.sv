@@ -2064,6 +2064,38 @@ module lamoni_encap_tb;
         chain_table[spare] = value[63:0];
       expect_silence(30);
     end
+
+    // A header sampled in the last cycle of a ring reset is ignored, so the command that follows
+    // it at once is a new frame and must be answered.
+    for (int kind = 0; kind < 3; kind++) begin
+      bit answered;
+      bit [31:0] stray;
+      $display("cycle %0d: header %0d in the last cycle of a ring reset, then a command at once", cycle, kind);
+      case (kind)
+        0: stray = {2'(ring_node_id + 2'd1), 1'b0, 1'b1, 1'b0, 3'(SPACE_TEMPLATE_LOW), 24'(spare)};
+        1: stray = command_header(1, SPACE_REGISTERS, STACK_BUDGET_ADDRESS);
+        default: stray = {2'(ring_node_id + 2'd2), 1'b1, 1'b0, 1'b1, 3'(SPACE_CHAIN), 24'(spare)};
+      endcase
+      @(negedge ring_clk);
+      ring_rst = 1;
+      @(negedge ring_clk);
+      ring_in_valid = 1;
+      ring_in_data = stray;
+      @(negedge ring_clk);
+      ring_rst = 0;
+      ring_in_data = command_header(0, SPACE_CHAIN, spare);
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+      ring_in_data = random32();
+      responses.delete();
+      ring_commands++;
+      wait_response(command_header(0, SPACE_CHAIN, spare), done, value, answered);
+      if (!answered || !done)
+        error($sformatf("command after a header in the last ring reset cycle: answered %0d, done %0d", answered, done));
+      else if (value[63:0] != chain_table[spare])
+        error($sformatf("entry %0d reads %h after a ring reset, expected %h", spare, value[63:0], chain_table[spare]));
+      expect_silence(30);
+    end
     ring_check(SPACE_CHAIN, spare);
     drain();
     check_idle_registers();
