@@ -104,10 +104,10 @@ module lamoni_ring_node (
   assign last_word = header_word ? (header_words == 4'd0) : (words_left == 4'd1);
   assign command_complete = ring_in_valid && last_word && word_mode == FRAME_TAKE;
 
-  // Track frames, also during ring_rst so that a frame cut by the reset is dropped whole.
-  // A cycle with ring_in_valid low ends every frame, so this state needs no reset.
+  // Track frames. Clear the frame in ring_rst, so that the first valid word after a reset is a
+  // header even when a header was sampled at the last reset edge.
   always_ff @(posedge ring_clk) begin
-    if (!ring_in_valid) begin
+    if (ring_rst || !ring_in_valid) begin
       in_frame <= 1'b0;
     end else begin
       in_frame <= !last_word;
