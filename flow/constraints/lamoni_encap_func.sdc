@@ -29,9 +29,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Typical-only SRAM views
+# Scale the SRAMs to the corners as the kit's own clock-to-output arcs scale (SS/TT at most 1.66,
+# FF/TT at least 0.647), with the 5% variation on top. The setup check scales with them. The hold
+# check keeps the view's figure, because scaling it down would be optimistic.
 foreach macro {fakeram_256x64 fakeram7_256x256 fakeram7_64x256} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 0.61 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.75 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.75 -cell_check [get_lib_cells */$macro]
 }
 
 # Scan chains by clock
