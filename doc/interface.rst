@@ -199,7 +199,8 @@ Register ring
 
 The ring carries frames of 32-bit words. A frame is a header word followed at once by its data
 words, one word per ``ring_clk`` cycle with ``ring_in_valid`` high. A cycle with ``ring_in_valid``
-low before the last data word ends the frame, which is then discarded.
+low before the last data word ends the frame, which is then discarded. A node forwards the words
+of a truncated frame as they come, and the node that the frame is for discards it.
 
 Header word
 ^^^^^^^^^^^
@@ -237,14 +238,19 @@ A frame whose ``response`` bit is set, or whose ``node`` differs from ``ring_nod
 forwarded unchanged one ``ring_clk`` cycle later. A command for this node is taken off the ring and
 answered by one response frame: the command's header with ``response`` set and ``done`` filled
 in, followed by the data words when a read was done. A response waits while the node forwards
-other words, and is sent in consecutive cycles once the output is free.
+other words, and is sent in consecutive cycles once the output is free. A frame whose header
+arrives while the node sends the data words of a read response is dropped whole.
 
 The ring carries one outstanding command at a time. A command that arrives while the node is
-still answering the previous one is discarded without a response. A command is answered with done
-= 0, without effect, when its space is 4 to 7, when the core is in reset or leaves reset while the
-command is being carried out, or when the core has not carried it out within 256 ``ring_clk``
-cycles (for example while the deparser holds the pipeline). Every command is idempotent, so a
-command answered with done = 0 may be sent again, and it may or may not have taken effect.
+still answering the previous one is discarded without a response. The node is answering until the
+last word of its response is on ``ring_out``. A command whose header arrives in that cycle or
+later is taken. A command is answered with done = 0 when its space is 4 to 7, when the core is in
+reset or leaves reset while the command is being carried out, or when the core has not carried it
+out within 256 ``ring_clk`` cycles of the edge that takes the command's last word (for example
+while the deparser holds the pipeline). Every command is idempotent, so a command answered with
+done = 0 may be sent again. A command answered with done = 0 may or may not have taken effect (one
+of space 4 to 7 never does), and one that takes effect does so before the next command is carried
+out.
 
 A command takes one pass slot in the core. Each table is read or written at the stage of the
 pipeline that uses it, so a pass sees every table as it was when the pass was admitted.
@@ -326,6 +332,7 @@ Ring reset
 ^^^^^^^^^^
 
 While ``ring_rst`` is high, ``ring_out_valid`` is low and ring words are ignored, including words
-of a frame that began earlier. A command that the node was carrying out is abandoned without a
+of a frame that began earlier. The node leaves a ring reset outside any frame and takes the first
+valid word after it as a header, so no frame may continue past the end of a ring reset. A command that the node was carrying out is abandoned without a
 response. The core keeps forwarding packets. A command that the core had taken and not yet
 admitted is discarded, and one already admitted completes.
