@@ -6,7 +6,7 @@ JOBS ?= 8
 # The two sign-off runs of make signoff share JOBS
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(JOBS) + 1) / 2 )))
 
-.PHONY: all bench verify coverage early fourstate fourstate-final ci signoff clean
+.PHONY: all bench verify coverage early fourstate fourstate-final ci signoff sram-derate clean
 
 all: place
 
@@ -66,6 +66,10 @@ signoff: final eco
 # Four-state reset simulation of the final netlist
 fourstate-final: $(PNR_DIR)/final.odb
 	bash scripts/fourstate.sh $(PNR_DIR)/final.v build/fourstate/final
+
+# Corner ratios of the kit's sequential cells, the basis of the SRAM derates in the constraints
+sram-derate:
+	$(PYTHON) scripts/sram_derate.py
 
 clean:
 	rm -rf build/*

@@ -84,8 +84,11 @@ longest insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). Note th
 you time the top with these views:
 
 * The views hold no derates. ``write_timing_model`` sets the constraints' derates aside, so you must
-  apply your own on-chip variation to the block's arcs (5% on the cells and wires, 10% on the SRAMs'
-  typical-only views, as the block is timed).
+  apply your own on-chip variation to the block's arcs (5% on the cells and wires, as the block is
+  timed). The SRAMs inside the block have typical-only views, which the block's constraints scale
+  by 1.75 on late paths (arcs and setup checks) and 0.61 on early paths (the specification's SRAM
+  derates). Use the same factors for SRAMs at the top, and treat every figure of an SRAM path, the
+  block's included, as an estimate.
 * Each output has one clock-to-output arc, the latest arrival. Hold at the top against an output is
   therefore optimistic by the spread between the latest and the earliest arrival, which the check
   reports for each corner (up to 110.9 ps at SS and 74.6 ps at FF on run 017). Keep that margin at the

@@ -282,6 +282,36 @@ SRAM offsets from the flip-flop mean (ps)             -103.5 to +103.5  -55.1 to
 Budget for the SRAM offsets (ps)                      -105 to +105      -105 to +105
 ====================================================  ================  ===============
 
+SRAM derates
+^^^^^^^^^^^^
+
+The three SRAM views (``fakeram_256x64``, ``fakeram7_256x256`` and ``fakeram7_64x256``) are
+characterized at 0.7 V and 25 C only, with 218 ps from ``clk`` to ``rd_out`` and 50 ps of setup
+and hold on every input. Timing at SS and FF would therefore use typical SRAM figures. Both mode
+constraints scale the SRAM cells by derates taken from the kit's own sequential cells. For every
+rising-edge clock-to-output table of the RVT, LVT and SRAM flavours, ``make sram-derate`` divides
+each SS and FF entry by the TT entry at the same slew and load.
+
+=======  ======  =================  =================
+Flavour  Arcs    SS/TT              FF/TT
+=======  ======  =================  =================
+RVT      24      1.393 to 1.596     0.667 to 0.744
+LVT      24      1.351 to 1.526     0.690 to 0.786
+SRAM     24      1.363 to 1.658     0.647 to 0.721
+=======  ======  =================  =================
+
+The SRAM flavour, which has the bit cell's threshold, moves furthest. The late derate is its
+largest SS/TT ratio, 1.658, with the 5% on-chip variation on top, rounded up to 1.75. The early
+derate is its smallest FF/TT ratio, 0.647, less 5%, rounded down to 0.61. At SS the SRAM's clock
+to output is therefore timed at 381.5 ps instead of 218 ps, and at FF at 133 ps.
+
+The late derate also applies to the SRAMs' setup checks (87.5 ps). The hold check keeps the
+view's 50 ps. Scaling it down at FF would be optimistic, and the kit's own hold tables give no
+factor to scale it up by, since their ratios between corners run from -0.67 to 3.84.
+
+Every timing figure of a path that starts or ends at an SRAM rests on the typical-only views and
+these derates, so it is an estimate until the SRAMs have views of their own at SS and FF.
+
 Clock-domain crossing
 ^^^^^^^^^^^^^^^^^^^^^
 
