@@ -142,7 +142,9 @@ Run                                  Checks                                     
                                      one-cycle reset in mid-traffic
 ``+test=ring_reset +seed=1``         Ring reset in mid-traffic with the core at full rate, in mid-frame,  R3
                                      during a command and at six points after a write, each followed by
-                                     a command in the first ring cycle after the reset
+                                     a command in the first ring cycle after the reset, and a header of
+                                     each of three kinds in the last cycle of a two-cycle reset,
+                                     followed at once by a chain read that must be answered
 ``+test=random +seed=1`` to ``3``    Six phases each of random chains, bad entries, ports, limits, gaps
                                      and ``out_ready``, with ring reads and writes during traffic
 ===================================  ===================================================================  ===================
