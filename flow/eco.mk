@@ -1,7 +1,6 @@
-# ECO 1: hold margin on release 1.0's routed database
+# ECO 1: hold margin on the main flow's routed database
 #
-# The main flow stays as it is and still builds release 1.0's database; the ECO reads its
-# final database and writes its own views to ECO_DIR.
+# The ECO reads the main flow's final database and writes its own views to ECO_DIR.
 
 ECO_DIR ?= build/eco1
 ECO_START_ODB ?= $(PNR_DIR)/final.odb

@@ -2,9 +2,9 @@ include = "signoff/lamoni_encap.limits.toml"
 design = "design.json"
 patience = 4
 
-# ECO 1 on release 1.0's routed database: hold margin at FF for flat timing at the top.
-# The ECO adds delay cells in front of data pins and nothing else, so the design, its
-# constraints and its exceptions are those of lamoni_encap.toml.
+# ECO 1 on the main flow's routed database: hold margin at FF for flat timing at the top.
+# The ECO swaps cell thresholds and nothing else, so the design, its constraints and its
+# exceptions are those of lamoni_encap.toml.
 [vars]
 eco = "build/eco1"
 start = "build/pnr"
@@ -81,8 +81,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low, and the layout gates each scan_out with scan_en, so it is 0 whenever scan_en is low"
 
-# Release 1.0's routed database is the start: only new delay cells and the fill around them
-# may differ
+# The main flow's routed database is the start: only the swapped cells may differ
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
