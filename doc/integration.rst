@@ -16,8 +16,8 @@ after the final views.
 
 By default the target reads ``final.odb``, ``final.gds``, ``final.v`` and ``final.def`` from
 ``build/eco1/``, the result of ECO 1 on the routed database of ``build/pnr/``, and runs the flow
-and the ECO up to them if needed. Release 1.0's views come from ``build/pnr/`` itself
-(``make handoff HANDOFF_SOURCE=build/pnr``). To build the views from a routed database in another
+and the ECO up to them if needed. The views of the main flow's database before the ECO come from
+``build/pnr/`` itself (``make handoff HANDOFF_SOURCE=build/pnr``). To build the views from a routed database in another
 folder, you name that folder and the cell view that it was built with::
 
     make handoff HANDOFF_SOURCE=/path/to/pnr CELLLIST_DIR=/path/to/celllist
@@ -47,7 +47,7 @@ of the run that made the views is in the repository's ``runs/runs.rst``.
 Abstract
 ~~~~~~~~
 
-The abstract is 369.738 um by 232.200 um, the die of the routed block. Signal pins are on M5 at the
+The abstract is 369.738 um by 231.930 um, the die of the routed block. Signal pins are on M5 at the
 north edge and on M4 at the west edge, each at the edge of the die. M1 to M7 are obstructed over
 the whole die, so the top routes no signal across the block.
 
