@@ -210,3 +210,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,571
      - :doc:`019-eco1-shift`
+   * - 020
+     - ca5b0c5 (RTL 96520af)
+     - Fresh clone, ``make signoff`` in one command (3 h 36 min) with the ring reset mend and the SRAM derates of 1.75 and 0.61: SIGNOFF FAIL for ``lamoni_encap`` and ``lamoni_encap_eco1`` on setup at SS only (``u_ring_cdc.ack_data[0]`` behind a template SRAM); every other check and the own checks pass
+     - -23.6 (sign-off, estimate; global route -30.6)
+     - -0.024 (sign-off)
+     - +7.4 before ECO 1, +9.1 after (sign-off, FF, both modes)
+     - 0
+     - 0
+     - 10,452
+     - :doc:`020-ring-reset-sram-derate`
