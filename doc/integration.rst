@@ -91,7 +91,7 @@ you time the top with these views:
   block's included, as an estimate.
 * Each output has one clock-to-output arc, the latest arrival. Hold at the top against an output is
   therefore optimistic by the spread between the latest and the earliest arrival, which the check
-  reports for each corner (up to 110.9 ps at SS and 74.6 ps at FF on run 017). Keep that margin at the
+  reports for each corner (up to 110.4 ps at SS and 70.8 ps at FF on run 020). Keep that margin at the
   receiver, or time hold flat with the netlist and parasitics.
 * Setup and hold are single values, taken with an ideal transition at the port. A slow driver at the
   top slows the first gate inside the block, which the view does not see.
@@ -149,24 +149,19 @@ clock latency, or the whole arrival) plus 2 ps. The derates change each delay by
 most 5.3% of the derated delay, and the 2 ps cover rounding and the interpolation of the output
 load. A figure outside that band fails.
 
-On the routed database of run 017 (the release run, commit c2f551d) every corner passed inside
-``make signoff`` (views 316 s, block timing 227 s, at three threads).
-Each corner compared 1,532 figures (161 setup, 161 hold and 1,210 clock-to-output values), and the
-block was worse than its view by the amounts below, in picoseconds. The last column is the largest
-spread between the latest and the earliest arrival at an output, which the views do not carry.
+On the routed database of run 020 (after ECO 1) every corner passed inside ``make signoff``
+(views 111, 95 and 99 s, block timing about 80 s a corner, at three threads). Each corner
+compared 1,532 figures (161 setup, 161 hold and 1,210 clock-to-output values), and the block was
+worse than its view by the amounts below, in picoseconds. The last column is the largest spread
+between the latest and the earliest arrival at an output, which the views do not carry.
 
 ======  ============  ============  ===============  =================
 Corner  Setup         Hold          Clock to output  Output spread
 ======  ============  ============  ===============  =================
-SS      21.0 to 51.3  19.1 to 31.7  27.8 to 40.6     110.9
-TT      15.9 to 37.5  15.0 to 24.3  20.3 to 30.5     86.5
-FF      13.0 to 30.0  12.5 to 20.7  16.0 to 24.6     74.6
+SS      19.6 to 52.6  17.4 to 31.9  25.2 to 39.7     110.4
+TT      14.3 to 37.1  13.5 to 23.6  18.3 to 30.0     85.0
+FF      11.4 to 28.6  11.3 to 19.3  14.6 to 24.3     70.8
 ======  ============  ============  ===============  =================
-
-The views of ECO 1 (runs 018 and 019, ``build/eco1/``) also passed at every corner, with the same
-figures in both runs, block minus view at SS:
-setup 20.7 to 50.8 ps, hold 18.1 to 31.7 ps, clock-to-output 27.7 to 40.8 ps, output spread
-110.0 ps (FF: 12.4 to 29.2, 11.9 to 20.9 and 15.8 to 24.5 ps).
 
 ``make handoff-cases`` shows that the check fails on damaged views. Each case links a copy of the
 hand-off folder, damages one file and runs the check at SS, which must end with ``HANDOFF FAIL``.
@@ -197,39 +192,39 @@ own clocks, active high, and must be held for at least two cycles of their clock
 applied alone. The outcome at the ports is given in :doc:`interface` (Resets).
 
 The block's own clock tree starts at its ``clk`` pin, and the ring node's at ``ring_clk``. On
-the routed and extracted block of release 1.1 (run 019) the registers take the clock as below, in
+the routed and extracted block of run 020 (after ECO 1) the registers take the clock as below, in
 picoseconds after the pin: the shortest and longest insertion are the timing views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising and falling edge), and the mean and
 the spread at the port registers are sign-off's ``clocks`` check (latest register against the
-mean of all). Release 1.0 (run 017) read clk 307.5 - 540.1 ps at SS, mean 407.7 ps.
+mean of all).
 
 =========  ======  =============  ======  =================================
 Clock      Corner  Insertion      Mean    Port registers, worst from mean
 =========  ======  =============  ======  =================================
-clk        SS      309.0 - 546.8  408.7   30.9 (1,394 registers)
-clk        FF      196.2 - 350.8  248.8   21.6
-ring_clk   SS      215.7 - 257.1  240.9   11.7 (353 registers)
-ring_clk   FF      137.3 - 169.8  152.5   9.9
+clk        SS      337.2 - 524.9  424.6   39.5 (1,391 registers)
+clk        FF      210.7 - 334.6  258.6   26.6
+ring_clk   SS      210.2 - 253.2  235.2   11.6 (353 registers)
+ring_clk   FF      131.7 - 170.2  149.7   12.3
 =========  ======  =============  ======  =================================
 
 The port budgets count from the mean: inputs may arrive 400 ps after it, and outputs are valid
-within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. The
-block meets all of them in run 019: these are the constraints' input and output delays, and
-sign-off's ``slack`` check passes in both modes at SS, TT and FF (worst output setup +95.9 ps
-at SS, worst output hold +49.2 ps at FF).
+within 550 ps of it, leaving 450 ps to the receiver. The ring ports have 4.5 ns each way. These
+are the constraints' input and output delays, and sign-off's port checks pass in both modes at
+SS, TT and FF in run 020 (worst output setup +133.7 ps at SS, worst output hold +47.4 ps at FF).
 
-Hold inside the block is met by +9.1 ps at FF in release 1.1 (commit 22c2470), in func and shift
-mode (sign-off of run 019; worst ``u_ring_node.req_data[194]`` to the SI pin of ``req_data[226]``,
-``ring_clk``), with setup +5.5 ps at SS. Release 1.1 is ECO 1 on a rebuild of release 1.0's flow:
-threshold swaps on the launching flip-flops of the functional hold paths below +9 ps, and on the
-delay cell at the root of the ``scan_en`` tree for the SE pins below +12 ps in shift mode, with no
-new cell and no new wire. Release 1.0 met hold at FF by only +0.4 ps
-(``u_pass_ctrl.control_write_data[94]`` to ``template_pass[111]``, sign-off of run 017). Flat
-timing of a top that reads the block's netlist and parasitics can show internal hold 4 to 6 ps
-worse than the block alone, which release 1.1 leaves room for; time the top with the timing views,
-or expect such paths in a flat run. The views of ``build/handoff/`` are built from the ECO's
-database (``build/eco1/``); those of release 1.0 are built with ``HANDOFF_SOURCE=build/pnr`` in a
-build of its commit.
+Inside the block, setup at SS misses by 23.6 ps on one endpoint in run 020, so the block is not
+signed off at 1.0 GHz. The path runs from the template SRAM ``u_template.g_pair[1].u_high`` to
+the ring read-back register ``u_ring_cdc.ack_data[0]``. Like every setup and hold figure of an SRAM
+path, this one is an estimate, because the SRAM views are typical-only and scaled by the
+specification's derates.
+
+Hold inside the block is met by +9.1 ps at FF in func and shift mode after ECO 1 (sign-off of run
+020; +7.4 ps before it). ECO 1 moves the launching flip-flops of the functional hold paths below
++9 ps one threshold slower, and does the same in the ``scan_en`` tree for SE pins below +12 ps in
+shift mode, with no new cell and no new wire. Flat timing of a top that reads the block's netlist
+and parasitics can show internal hold 4 to 6 ps worse than the block alone, which +9.1 ps leaves
+room for; time the top with the timing views, or expect such paths in a flat run. The views of
+``build/handoff/`` are built from the ECO's database (``build/eco1/``).
 
 Power
 -----
@@ -238,9 +233,9 @@ The block has one supply (VDD, VSS) with its pins on M9. M8 and M9 inside the bl
 only, so the top can route over the block on M8 and M9 only where it keeps the block's straps.
 
 On the workload run of the testbench (``test=workload``, 13.6 us, func mode, TT) the block takes
-135.1 mW, of which the 22 SRAMs' estimated power is 117.2 mW (sign-off ``power``, run 017). The
-static IR drop with the supplies ideal at the M9 pins is 0.91% on VDD and 2.11% on VSS (14.8 mV,
-sign-off ``ir``, run 017), against the block's share of 3% of the supply. The top grid's drop to
+135.3 mW, of which the 22 SRAMs' estimated power is 117.2 mW (sign-off ``power``, run 020). The
+static IR drop with the supplies ideal at the M9 pins is 0.67% on VDD and 2.41% on VSS (16.9 mV,
+sign-off ``ir``, run 020), against the block's share of 3% of the supply. The top grid's drop to
 the block's pins adds to it, and the chip's budget must allow for both.
 
 Test
