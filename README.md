@@ -57,7 +57,7 @@ setup +7.1 and +5.5 ps at SS, but on the ring node before the mend and with the 
 Closed:
 
 * Specification, interface, review table and testbench plan (doc/).
-* RTL at full size (`LAYER_BYTES` 40), reference model and self-checking testbench: all 16 runs
+* RTL at full size (`LAYER_BYTES` 40), reference model and self-checking testbench: all twelve runs
   pass, mutants and coverage pass (`make verify`; sign-off of run 020).
 * Approved cell view and its netlist check, constraints for `func` and `shift` with the SRAM
   derates, synthesis.
