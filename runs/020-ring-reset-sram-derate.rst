@@ -19,8 +19,8 @@ cycle of a two-cycle ring reset, followed at once by a chain read. On the frozen
 ``ring_in`` also while ``ring_rst`` was high. A header sampled at the last reset edge opened a
 frame in discard mode, so the words after the reset were taken as its data words and the word
 after them was parsed as a header. Commit 96520af clears ``in_frame`` while ``ring_rst`` is high,
-and ``make bench`` then passed (all twelve runs, 16 items). This failing run is the reason for the change to the
-frozen RTL.
+and ``make bench`` then passed (all twelve runs, 16 items). This failing run is the reason for the
+change to the frozen RTL.
 
 The SRAM views are characterized at 0.7 V and 25 C only. Both mode constraints scaled them by
 1.10 late and 0.90 early, a figure with no basis. Commit ca5b0c5 takes the derates from the kit's
