@@ -26,7 +26,8 @@ one item: setup in func mode at SS misses by 23.6 ps at `u_ring_cdc.ack_data[0]`
 read-back register, behind the template SRAM `u_template.g_pair[1].u_high`. The ECO's goal of
 setup at 0 fails on the same path. Every other sign-off check passes at both levels (27 of 28
 and 27 of 29), and so do the project's own checks and the hand-off views. The three missed
-items stand in `signoff/pending`. Later commits change documents and comments only. The record
+items stand in `signoff/pending`. Later commits change documents and comments, and add the
+`sram-derate` target with its script, none of them an input of the flow. The record
 is [runs/020-ring-reset-sram-derate.rst](runs/020-ring-reset-sram-derate.rst).
 
 The SRAM views are typical-only (0.7 V, 25 C). The constraints scale them by 1.75 on late paths
@@ -43,10 +44,10 @@ was sampled in the last cycle of a ring reset. The ring node now clears its fram
 
 ECO 1 raises hold inside the block for flat timing at the top, with no new cell and no new
 wire: two passes of threshold swaps on the routed database (`make eco`). The first
-(`flow/scripts/eco1_swap.tcl`) reads the functional constraints and moves the launching
-flip-flops of the hold paths below +9 ps one threshold slower. The second
+(`flow/scripts/eco1_swap.tcl`) reads the functional constraints and moves cells of the hold
+paths below +9 ps, the launching flip-flops included, one threshold slower. The second
 (`flow/scripts/eco1_shift.tcl`) does the same in the `scan_en` tree for the SE pins below +12 ps
-in shift mode. In run 020 the first pass made 6 swaps and took hold at FF from +7.4 to +9.1 ps in
+in shift mode. In run 020 the first pass made 6 swaps (five flip-flops and an inverter) and took hold at FF from +7.4 to +9.1 ps in
 both modes in sign-off. The second found every SE pin above its target (`scan_en` to SE +37.5 ps
 in the flow's figures) and made none.
 
