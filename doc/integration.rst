@@ -219,8 +219,8 @@ path, this one is an estimate, because the SRAM views are typical-only and scale
 specification's derates.
 
 Hold inside the block is met by +9.1 ps at FF in func and shift mode after ECO 1 (sign-off of run
-020; +7.4 ps before it). ECO 1 moves the launching flip-flops of the functional hold paths below
-+9 ps one threshold slower, and does the same in the ``scan_en`` tree for SE pins below +12 ps in
+020; +7.4 ps before it). ECO 1 moves cells of the functional hold paths below +9 ps, the
+launching flip-flops included, one threshold slower, and does the same in the ``scan_en`` tree for SE pins below +12 ps in
 shift mode, with no new cell and no new wire. Flat timing of a top that reads the block's netlist
 and parasitics can show internal hold 4 to 6 ps worse than the block alone, which +9.1 ps leaves
 room for; time the top with the timing views, or expect such paths in a flat run. The views of
