@@ -302,8 +302,9 @@ SRAM     24      1.363 to 1.658     0.647 to 0.721
 
 The SRAM flavour, which has the bit cell's threshold, moves furthest. The late derate is its
 largest SS/TT ratio, 1.658, with the 5% on-chip variation on top, rounded up to 1.75. The early
-derate is its smallest FF/TT ratio, 0.647, less 5%, rounded down to 0.61. At SS the SRAM's clock
-to output is therefore timed at 381.5 ps instead of 218 ps, and at FF at 133 ps.
+derate is its smallest FF/TT ratio, 0.647, less 5%, rounded down to 0.61. The SRAM's clock to
+output is therefore timed at 381.5 ps on late paths and at 133 ps on early paths. The constraints
+name no corner, so every corner gets both, which is pessimistic for setup at FF and hold at SS.
 
 The late derate also applies to the SRAMs' setup checks (87.5 ps). The hold check keeps the
 view's 50 ps. Scaling it down at FF would be optimistic, and the kit's own hold tables give no
